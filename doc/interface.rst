@@ -76,7 +76,8 @@ pixel ``x`` (at row ``r``, column ``c``):
        y[p][q][o] = requant(acc, scale_p[o], shift_project, lo_p[o], hi_p[o])
 
 The residual term is the input channel sign-extended to 32 bits, shifted left and truncated to 32
-bits. All sums wrap at 32 bits.
+bits. Its input column is ``q + 1 - pad_left``, which is a central column of the stripe whatever the
+padding. All sums wrap at 32 bits.
 
 The requantizer is::
 
@@ -90,7 +91,8 @@ The requantizer is::
 
 The lower bound is applied before the upper bound, so ``hi`` wins when ``lo > hi``. At expand and
 depthwise the hardware raises a negative lower bound to zero, so ReLU6 always applies there, and
-``hi`` sets the six in the stage's scale. Project is linear and takes both bounds as stored.
+``hi`` sets the six in the stage's scale. Note that a negative ``hi`` still wins over the raised
+lower bound there. Project is linear and takes both bounds as stored.
 
 Geometry
 --------
@@ -223,6 +225,9 @@ Bits   Field                Meaning
 28:24  ``SHIFT_RESIDUAL``   Left shift of the residual input
 =====  ===================  ==========================================
 
+Channel counts come in steps of 4 (``Cin``), 16 (``Cexp``) and 8 (``Cout``), so a block with the
+residual has ``Cin`` in steps of 8. The smallest block is 4-16-8 without the residual and 8-16-8 with it.
+
 A configuration is legal when every field of ``CHANNELS`` and ``IN_COLS`` and ``IN_ROWS`` are in
 their ranges, ``V`` and ``R`` are at least 3, ``out_cols`` is at most 16, and, with ``RESIDUAL`` set,
 the stride is 1 and ``Cin`` equals ``Cout``.
@@ -258,7 +263,10 @@ Words       Contents
 240 to 255  Unused
 ==========  ==========================================================================
 
-Words for channels beyond a block's counts are not read. Their contents do not matter.
+A block reads expand words with ``eg < Cexp / 4`` and ``ig < Cin / 4``, project words with
+``og < Cout / 4`` and ``eg < Cexp / 4``, and the tap, bias and scale words of the groups that its
+channel counts reach. Other words, and bytes 12 to 15 of tap words, are never read, so their contents
+do not matter.
 
 Load stream
 -----------
