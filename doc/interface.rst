@@ -422,7 +422,8 @@ access ends in its next cycle with ``apb_pslverr`` high and changes nothing. An 
 waiting for the core when the reset came ends in the same way. Allow six ``apb_pclk`` cycles after
 ``core_rst_n`` rises before an access succeeds, and retry one that ended with ``apb_pslverr``.
 
-``apb_presetn`` resets the APB side of the bridge and ``irq``. The engine runs on. While the APB side
+``apb_presetn`` resets the APB side of the bridge and ``irq``, and must also reset the APB master
+that drives the block. It must stay low for at least two ``apb_pclk`` cycles. The engine runs on. While the APB side
 is in reset, and for two ``apb_pclk`` edges after ``apb_presetn`` rises, ``apb_pready`` is low, and an
 access started then waits and completes afterwards. An access in progress when the reset came is
 either performed whole or not at all. ``irq`` is low during the APB reset and follows the flags
