@@ -40,7 +40,6 @@ module irb_tb;
 
   // header kinds
   localparam int KIND_EXPAND  = 1;
-  localparam int KIND_PROJECT = 2;
   localparam int KIND_PARAM   = 3;
   localparam int KIND_ROW     = 4;
 
@@ -146,6 +145,7 @@ module irb_tb;
   int res_block_end [$];
   int ready_mode = READY_LOW;
   int res_gap_percent = 0;
+  int res_stop_at = 32'h7FFF_FFFF;
   bit res_gap_phases = 1'b0;
   bit [31:0] res_random = 32'h9abc_def1;
   longint last_res_cycle = -1;
@@ -160,7 +160,6 @@ module irb_tb;
   int grace_ld_beats = 0;
   int grace_res_beats = 0;
   int window_ld_offers = 0;
-  int window_res_drops = 0;
   realtime core_rise_time = 0.0;
 
   // APB reset window
@@ -463,7 +462,9 @@ module irb_tb;
   always @(negedge core_clk) begin
     if (res_gap_phases && core_cycle % 700 == 0)
       res_gap_percent = int'(next_random(res_random) % 4) * 30;
-    case (ready_mode)
+    if (res_index >= res_stop_at)
+      res_ready <= 1'b0;
+    else case (ready_mode)
       READY_HIGH:   res_ready <= 1'b1;
       READY_TOGGLE: res_ready <= ~res_ready;
       READY_RANDOM: res_ready <= int'(next_random(res_random) % 100) >= res_gap_percent;
@@ -984,6 +985,7 @@ module irb_tb;
       second_at[i] = ld_count;
       push_load(second, 0, second.load_beats);
     end
+    push_load(second, second.weight_beats, second.load_beats);
 
     // A with the weights of B queued behind its rows
     expect_results(first, first.result_beats);
@@ -1015,6 +1017,11 @@ module irb_tb;
     start_block(second);
     status_expect(ST_BUSY | ST_PENDING, "b2b_b pending before its weights");
     ld_limit = ld_count;
+    finish_block(second, 1_000_000);
+
+    // B once more on unchanged weights, its row headers held behind the rows of the last block
+    expect_results(second, second.result_beats);
+    start_block(second);
     finish_block(second, 1_000_000);
   endtask
 
@@ -1454,43 +1461,49 @@ module irb_tb;
     logic [31:0] data;
     int cut_end;
     bit middle;
-    bit moving;
+    bit found;
     ready_mode = READY_HIGH;
     push_load(item, 0, item.load_beats);
     expect_results(item, item.result_beats);
     start_block(item);
     ld_limit = ld_count;
-    wait_results(res_index + item.result_beats / 3, 800_000, {item.name, " before the core reset"});
-    if (queued)
+    wait_results(res_index + item.result_beats / 5, 800_000, {item.name, " before the core reset"});
+
+    // queue a result with res_ready low, then reset while a row burst is half done
+    found = 1'b0;
+    for (int attempt = 0; attempt < 40 && !found; attempt++) begin
+      ready_mode = READY_HIGH;
+      wait_core(40 + attempt * 37);
       ready_mode = READY_LOW;
-    for (int tries = 0; ; tries++) begin
-      @(negedge core_clk);
-      middle = ld_valid && ld_index > burst_start(ld_index) && burst_end(ld_index) - ld_index >= 6;
-      if (queued)
-        moving = res_valid;
-      else
-        moving = core_cycle - last_ld_cycle <= 4 && core_cycle - last_res_cycle <= 4;
-      if (middle && (moving || tries > 20_000))
-        break;
-      if (tries == 20_000)
-        note("warning: no cycle found with both streams moving, resetting in a load burst alone");
-      if (tries > 60_000)
-        fail("no cycle with a row burst half done");
+      for (int tries = 0; tries < 3000; tries++) begin
+        @(negedge core_clk);
+        middle = ld_valid && ld_index > burst_start(ld_index) && burst_end(ld_index) - ld_index >= 6;
+        if (middle && res_valid && (queued || core_cycle - last_ld_cycle <= 1)) begin
+          found = 1'b1;
+          break;
+        end
+      end
     end
+    if (!found)
+      fail("no cycle found with a result offered and a row burst half done");
     core_rst_n = 1'b0;
-    ready_mode = READY_HIGH;
+    if (!queued)
+      ready_mode = READY_HIGH;
     cut_end = burst_end(ld_index);
     ld_limit = cut_end;
     grace_ld_beats = 0;
     grace_res_beats = 0;
     window_ld_offers = 0;
     wait_core(40);
+    ready_mode = READY_HIGH;
     core_reset_release();
     note($sformatf("core reset in %s: %0d load and %0d result beats moved in the first three edges, %0d of %0d results seen",
                    queued ? "queued results" : "mid-traffic", grace_ld_beats, grace_res_beats, res_index,
                    res_block_end[res_block_end.size() - 1]));
     if (window_ld_offers == 0)
       fail("no load beat was offered inside the reset window");
+    if (queued && grace_res_beats != 0)
+      fail("a result beat moved with res_ready low");
 
     // an access in the first APB cycle after the reset
     read_after_core_reset(REG_ID, 1'b1, data);
@@ -1559,7 +1572,7 @@ module irb_tb;
         done_time = $realtime;
       end
       begin
-        repeat (5) @(negedge apb_pclk);
+        repeat (40) @(negedge apb_pclk);
         apb_presetn = 1'b1;
         rise_time = $realtime;
         repeat (4) @(posedge apb_pclk);
@@ -1586,8 +1599,9 @@ module irb_tb;
       fail($sformatf("read in the first cycle after the APB reset: data %08h, pslverr %b", data, error));
 
     // APB reset inside writes and reads
-    for (int i = 0; i < 6; i++) begin
-      bit write = (i < 4);
+    for (int i = 0; i < 8; i++) begin
+      bit write = (i < 6);
+      int delay = write ? i : 2 * (i - 6);
       pattern = 32'h15 << (i % 2);
       fork
         begin
@@ -1597,14 +1611,14 @@ module irb_tb;
         begin
           wait (apb_psel === 1'b1);
           @(posedge apb_pclk);
-          repeat (i % 4) @(posedge apb_pclk);
+          repeat (delay) @(posedge apb_pclk);
           @(negedge apb_pclk);
           apb_presetn = 1'b0;
           repeat (4) @(negedge apb_pclk);
           apb_presetn = 1'b1;
         end
       join
-      note($sformatf("APB reset %0d cycles into a %s: %s", i % 4, write ? "write" : "read",
+      note($sformatf("APB reset %0d cycles into a %s: %s", delay, write ? "write" : "read",
                      cancelled ? "cut" : "completed"));
       reg_read(REG_IRQ_ENABLE, data);
       if (write && data !== FLAG_ALL && data !== pattern)
@@ -1619,12 +1633,35 @@ module irb_tb;
     finish_block(item, 800_000);
   endtask
 
+  // hold the last result beat to check BUSY, DONE and a refused start while beats remain
   task automatic test_s1_nores();
     test_case item = read_case("s1_nores");
+    logic [31:0] data;
     watchdog_cycle = 1_000_000;
     init_dut(1'b1);
     ready_mode = READY_HIGH;
-    run_single(item, 900_000);
+    push_load(item, 0, item.load_beats);
+    expect_results(item, item.result_beats);
+    start_block(item);
+    status_expect(ST_BUSY | ST_PENDING, "s1_nores pending");
+    res_stop_at = item.result_beats - 1;
+    ld_limit = ld_count;
+    check_running(item);
+    wait_results(item.result_beats - 1, 900_000, item.name);
+    wait_load_taken(ld_count, 1000, item.name);
+    while (res_valid !== 1'b1)
+      @(negedge core_clk);
+    wait_core(100);
+    reg_read(REG_STATUS, data);
+    if ((data & ST_BUSY) == 0)
+      fail($sformatf("STATUS %08h with the last result beat not yet accepted", data));
+    flags_expect(32'h0, "no DONE before the last beat is accepted");
+    reg_write(REG_CMD, 32'h1);
+    flags_expect(FLAG_START_ERR, "START while a result beat remains");
+    flags_clear(FLAG_START_ERR);
+    irq_expect(1'b0, "START_ERR cleared");
+    res_stop_at = 32'h7FFF_FFFF;
+    finish_block(item, 1000);
   endtask
 
   // choose the test, then wait for its process to finish
