@@ -94,7 +94,7 @@ module irb_depthwise
   logic               out_valid;
   logic [LANES*8-1:0] out_data;
   logic [4:0]         out_group;
-  logic [HALF_BITS-1:0] buffer [2];
+  logic [2*HALF_BITS-1:0] buffer;
 
   irb_clock_gate u_gate (
     .clk         (clk),
@@ -344,11 +344,17 @@ module irb_depthwise
       out_group <= (out_group == group_last) ? 5'd0 : out_group + 5'd1;
   end
 
-  always_ff @(posedge gclk) begin
-    if (out_valid)
-      buffer[out_half][32*out_group +: 32] <= out_data;
+  // write each slice under its own enable, because a variable part-select on the left
+  // becomes a negative shift in the Yosys netlist that Verilator reads wrongly
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    for (genvar g = 0; g < MAX_CEXP / LANES; g++) begin : g_slice
+      always_ff @(posedge gclk) begin
+        if (out_valid && out_half == 1'(h) && out_group == 5'(g))
+          buffer[HALF_BITS*h + 32*g +: 32] <= out_data;
+      end
+    end
   end
 
-  assign read_slice = buffer[read_half][32*read_group +: 32];
+  assign read_slice = buffer[HALF_BITS*read_half + 32*read_group +: 32];
 
 endmodule
