@@ -65,7 +65,9 @@
       "+test=b2b",
       "+test=regs_errors",
       "+test=core_reset",
-      "+test=apb_reset"
+      "+test=apb_reset",
+      "+test=ld_enable,header_errors",
+      "+test=stalls +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

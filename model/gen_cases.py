@@ -48,6 +48,12 @@ CASES = [
                     pad_top=1)),
     dict(name="errors", seed=1010,
          shape=dict(cin=8, cexp=16, cout=8, in_cols=5, in_rows=3, residual=1)),
+    dict(name="bigacc", seed=1011, shifts=dict(expand=26), big_expand=True,
+         shape=dict(cin=16, cexp=32, cout=8, in_cols=3, in_rows=3, pad_left=1, pad_right=1,
+                    pad_top=1, pad_bottom=1)),
+    dict(name="ld_enable", seed=1012, tap_header=True,
+         shape=dict(cin=8, cexp=16, cout=16, in_cols=6, in_rows=4, pad_left=1, pad_right=1,
+                    pad_top=1, pad_bottom=1)),
 ]
 
 DEFAULT_TARGET = {"expand": 36, "depth": 36, "project": 40}
@@ -158,6 +164,52 @@ def wrapping_project(rng, block):
     prm.lo[0], prm.hi[0] = 10, -10
 
 
+def big_expand(rng, block, raws):
+    """Move half the expanded channels, in every lane position, to accumulators of 2**30 to 2**31."""
+    prm = block.params["expand"]
+    shift = block.shift["expand"]
+    largest_scale = max(((127 << shift) >> 30) - 1, 1)
+    channels = [e for e in range(block.cexp) if (e // 4 + e % 4) % 2 == 0]
+    for e in channels:
+        margin = max(abs(raw) for raw in raws[e]) + 1
+        scale = rng.randint(1, largest_scale)
+        top = min((1 << 31) - 1, ((127 << shift) - (1 << shift >> 1)) // scale) - margin
+        prm.bias[e] = rng.randint((1 << 30) + margin, top)
+        prm.scale[e] = scale
+        prm.lo[e] = rng.randint(-128, 0)
+        prm.hi[e] = 127
+    return channels
+
+
+def outputs_without_bit(block, lane, bit):
+    """Return the result beats with one bit of the expand accumulator cleared in one lane."""
+    prm = block.params["expand"]
+    shift = block.shift["expand"]
+    expanded = []
+    for row in block.rows:
+        out_row = []
+        for pixel in row:
+            accs = model.expand_accs(block, pixel)
+            values = []
+            for e, acc in enumerate(accs):
+                if e % 4 == lane:
+                    acc = model.wrap32(acc & ~(1 << bit))
+                values.append(model.stage_requant("expand", acc, prm.scale[e], shift, prm.lo[e],
+                                                  prm.hi[e]))
+            out_row.append(values)
+        expanded.append(out_row)
+    depth = model.depth_rows(block, expanded)
+    return model.result_beats(block, model.project_rows(block, depth))
+
+
+def tap_header(rng, block):
+    # tap word 0 reads as a parameter header for word 0 with one payload beat
+    block.taps[0][0][0] = model.signed8(rng.randrange(16) << 4 | model.KIND_PARAM)
+    block.taps[0][1][0] = 0
+    block.taps[0][2][0] = 1
+    block.taps[1][0][0] = 2 * rng.randint(-64, 63)
+
+
 def stage_stats(block, stage, raws):
     prm = block.params[stage]
     shift = block.shift[stage]
@@ -209,6 +261,8 @@ def build_case(case):
                          for _ in range(3)]
     for o in range(block.cout):
         block.wprj[o] = [draw(rng, case.get("wprj_range", FULL)) for _ in range(block.cexp)]
+    if case.get("tap_header"):
+        tap_header(rng, block)
 
     report = {}
 
@@ -216,6 +270,9 @@ def build_case(case):
     pixels = [pixel for row in block.rows for pixel in row]
     raws = stage_raws(block, "expand", pixels)
     ties = calibrate(rng, block, "expand", raws, case)
+    if case.get("big_expand"):
+        big = big_expand(rng, block, raws)
+        report["big"] = big
     report["expand"] = (stage_stats(block, "expand", raws), ties)
     expanded = model.expand_rows(block)
 
@@ -249,6 +306,20 @@ def build_case(case):
 
     if model.run_block(block) != outputs:
         raise SystemExit(f"{case['name']}: staged and whole block passes differ")
+
+    # check that the result sees the top bits of every expand accumulator lane
+    if case.get("big_expand"):
+        beats = model.result_beats(block, outputs)
+        seen = {bit: [outputs_without_bit(block, lane, bit) != beats for lane in range(4)]
+                for bit in range(24, 31)}
+        if not all(seen[30]):
+            raise SystemExit(f"{case['name']}: losing bit 30 of the expand accumulator does not "
+                             f"show in every lane: {seen[30]}")
+        report["bits"] = seen
+    if case.get("tap_header"):
+        word = model.param_word(block, 0)
+        if word & 0xF != model.KIND_PARAM or word >> 8 & 0xFF != 0 or word >> 16 & 0x1FF != 1:
+            raise SystemExit(f"{case['name']}: tap word 0 {word:032x} is not a header for word 0")
     return rng, block, outputs, report
 
 
@@ -319,6 +390,11 @@ def main():
                   f"negative {100 * tally['negative'] / total:5.1f}%  "
                   f"ties {tally['ties']} ({tally['negative_ties']} negative), wraps {tally['wraps']}, "
                   f"forced {ties}")
+        if "big" in report:
+            print(f"  expand channels near 2**30 to 2**31: {report['big']}")
+            for bit, lanes in report["bits"].items():
+                print(f"  result changes without accumulator bit {bit} in lanes "
+                      f"{[lane for lane in range(4) if lanes[lane]]}")
 
 
 if __name__ == "__main__":

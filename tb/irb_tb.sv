@@ -278,14 +278,6 @@ module irb_tb;
     return lines;
   endfunction
 
-  function automatic bit case_exists(string name);
-    int fd = $fopen({"tests/cases/", name, ".cfg.hex"}, "r");
-    if (fd == 0)
-      return 1'b0;
-    $fclose(fd);
-    return 1'b1;
-  endfunction
-
   function automatic test_case read_case(string name);
     test_case item = new;
     string base = {"tests/cases/", name};
@@ -392,6 +384,43 @@ module irb_tb;
       position += 1 + count;
     end
     return value;
+  endfunction
+
+  // word of a memory as the weight bursts of a case load it
+  function automatic bit loaded_word(test_case item, int kind, int word, output bit [127:0] value);
+    int position = 0;
+    bit found = 1'b0;
+    value = '0;
+    while (position < item.weight_beats) begin
+      int start = int'(item.load[position][15:8]);
+      int count = count_of(item.load[position]);
+      if (kind_of(item.load[position]) == kind && word >= start && word < start + count) begin
+        value = item.load[position + 1 + word - start];
+        found = 1'b1;
+      end
+      position += 1 + count;
+    end
+    return found;
+  endfunction
+
+  // push a case with its parameter burst cut to start at word 1
+  function automatic void push_without_word0(test_case item);
+    int position = 0;
+    bit cut = 1'b0;
+    while (position < item.weight_beats) begin
+      int count = count_of(item.load[position]);
+      if (kind_of(item.load[position]) == KIND_PARAM && item.load[position][15:8] == 8'd0 && count > 1) begin
+        void'(push_beat(make_header(KIND_PARAM, 1, count - 1)));
+        push_load(item, position + 2, position + 1 + count);
+        cut = 1'b1;
+      end else begin
+        push_load(item, position, position + 1 + count);
+      end
+      position += 1 + count;
+    end
+    if (!cut)
+      fail($sformatf("%s: no parameter burst from word 0 to cut", item.name));
+    push_load(item, item.weight_beats, item.load_beats);
   endfunction
 
   // first beat after the burst whose header is at or before index
@@ -839,6 +868,11 @@ module irb_tb;
   // one block with START ahead of the stream
   task automatic run_single(input test_case item, input int timeout_cycles);
     push_load(item, 0, item.load_beats);
+    run_pushed(item, timeout_cycles);
+  endtask
+
+  // one block whose beats are already in the source, with START ahead of them
+  task automatic run_pushed(input test_case item, input int timeout_cycles);
     expect_results(item, item.result_beats);
     start_block(item);
     status_expect(ST_BUSY | ST_PENDING, {item.name, " pending"});
@@ -908,17 +942,15 @@ module irb_tb;
 
   task automatic test_smallest();
     test_case item;
-    string more [2] = '{"smallest_b", "smallest_c"};
+    string more [3] = '{"smallest_b", "smallest_c", "bigacc"};
     watchdog_cycle = 1_000_000;
     init_dut(1'b1);
     ready_mode = READY_HIGH;
     item = read_case("smallest_a");
     run_single(item, 400_000);
     foreach (more[i]) begin
-      if (case_exists(more[i])) begin
-        item = read_case(more[i]);
-        run_single(item, 400_000);
-      end
+      item = read_case(more[i]);
+      run_single(item, 400_000);
     end
   endtask
 
@@ -1664,26 +1696,327 @@ module irb_tb;
     finish_block(item, 1000);
   endtask
 
+  // set CTRL.LD_EN and open the source up to limit at the APB edge that completes the write
+  task automatic enable_then_offer(input int limit, output int taken);
+    fork
+      reg_write(REG_CTRL, 32'h1);
+      begin
+        do
+          @(posedge apb_pclk);
+        while (!(apb_psel && apb_penable && apb_pwrite && apb_paddr == REG_CTRL && apb_pready === 1'b1));
+        taken = ld_index;
+        ld_limit = limit;
+      end
+    join
+  endtask
+
+  // hold res_ready low from the cycle the source has handed over every beat before index
+  task automatic hold_results_after(input int index, input string what);
+    wait_load_taken(index, 400_000, what);
+    ready_mode = READY_LOW;
+    wait_core(4);
+    if (res_index >= res_count)
+      fail($sformatf("%s: the block ended with its last row, so it cannot be held running", what));
+    status_expect(ST_BUSY | ST_RUNNING, {what, ", results held back"});
+  endtask
+
+  // check that no beat moves for a while, as when a header is held
+  task automatic expect_held(input int index, input string what);
+    wait_core(300);
+    if (ld_index != index)
+      fail($sformatf("%s: %0d beats taken while the block runs, the header must wait", what, ld_index - index));
+  endtask
+
+  // stream copies of one beat while CTRL.LD_EN is written, so that parsing starts somewhere inside the run
+  task automatic copies_across_enable(input bit [127:0] copy, input int copies, input bit running,
+                                      input string what);
+    int first = ld_count;
+    int taken;
+    for (int i = 0; i < copies; i++)
+      void'(push_beat(copy));
+    ld_limit = ld_count;
+    wait_load_taken(first + 8, 200, {what, ": copies discarded with LD_EN clear"});
+    enable_then_offer(ld_count, taken);
+    if (taken >= ld_count)
+      fail($sformatf("%s: the copies ran out before the LD_EN write completed", what));
+    note($sformatf("%s: %0d of %0d copies taken when the LD_EN write completed", what, taken - first, copies));
+    if (running)
+      expect_held(taken, what);
+  endtask
+
+  // LD_EN set while a header stream flows and just ahead of a header, idle and with a block running
+  task automatic test_ld_enable();
+    test_case held = read_case("s1_nores");
+    test_case fresh = read_case("ld_enable");
+    bit [127:0] copy;
+    bit [127:0] other;
+    logic [31:0] data;
+    int first;
+    int taken;
+    watchdog_cycle = core_cycle + 2_000_000;
+    if (!loaded_word(fresh, KIND_PARAM, 0, copy) || kind_of(copy) != KIND_PARAM || copy[15:8] != 8'd0
+        || count_of(copy) != 1)
+      fail("ld_enable: parameter word 0 is not a header for word 0 with one beat");
+    if (!loaded_word(held, KIND_PARAM, 0, other) || other == copy)
+      fail("s1_nores: parameter word 0 must be loaded and differ from that of ld_enable");
+    init_dut(1'b0);
+    ready_mode = READY_HIGH;
+
+    // copies of parameter word 0, which also reads as its own header, across the LD_EN write while idle
+    copies_across_enable(copy, 160, 1'b0, "copies while idle");
+    wait_load_taken(ld_count, 5000, "copies while idle");
+    wait_core(8);
+    reg_write(REG_CTRL, 32'h0);
+    status_expect(32'h0, "copies while idle, LD_EN cleared");
+    flags_expect(32'h0, "copies while idle");
+    reg_write(REG_CTRL, 32'h1);
+
+    // the fresh block takes word 0 from the copies alone
+    push_without_word0(fresh);
+    run_pushed(fresh, 400_000);
+
+    // weight header offered in the first core cycle after the LD_EN write, engine idle
+    reg_write(REG_CTRL, 32'h0);
+    first = ld_count;
+    push_load(held, 0, held.load_beats);
+    enable_then_offer(ld_count, taken);
+    if (taken != first)
+      fail("beats taken before LD_EN was set");
+    wait_load_taken(first + held.weight_beats, 20_000, "weights offered right after LD_EN");
+    wait_core(8);
+    status_expect(32'h0, "weights offered right after LD_EN");
+    expect_results(held, held.result_beats);
+    start_block(held);
+    hold_results_after(ld_count, "s1_nores rows");
+
+    // copies across the LD_EN write while the block runs: the header parsed first must wait for its end
+    reg_write(REG_CTRL, 32'h0);
+    status_expect(ST_BUSY | ST_RUNNING, "LD_EN cleared with every row taken");
+    copies_across_enable(copy, 160, 1'b1, "copies while running");
+    reg_read(REG_STATUS, data);
+    if ((data & (ST_STATE | ST_DROP)) != (ST_BUSY | ST_RUNNING))
+      fail($sformatf("copies while running: STATUS %08h", data));
+    flags_expect(32'h0, "copies while running");
+    ready_mode = READY_HIGH;
+    finish_block(held, 400_000);
+    wait_load_taken(ld_count, 5000, "copies after the block");
+    wait_core(8);
+    reg_write(REG_CTRL, 32'h0);
+    status_expect(32'h0, "copies after the block, LD_EN cleared");
+    flags_expect(32'h0, "copies after the block");
+    reg_write(REG_CTRL, 32'h1);
+
+    // the fresh block again, on word 0 written after the held block ended
+    push_without_word0(fresh);
+    expect_results(fresh, fresh.result_beats);
+    start_block(fresh);
+    ld_limit = ld_count;
+    hold_results_after(ld_count, "ld_enable rows");
+
+    // weight header offered in the first core cycle after the LD_EN write while the block runs
+    reg_write(REG_CTRL, 32'h0);
+    first = ld_count;
+    push_load(held, 0, held.load_beats);
+    enable_then_offer(ld_count, taken);
+    if (taken != first)
+      fail("beats taken before LD_EN was set");
+    expect_held(first, "weights offered right after LD_EN while running");
+    flags_expect(32'h0, "weights offered right after LD_EN while running");
+    ready_mode = READY_HIGH;
+    finish_block(fresh, 400_000);
+
+    // the held weights load once the block has ended
+    wait_load_taken(first + held.weight_beats, 20_000, "weights held during the block");
+    wait_core(8);
+    status_expect(32'h0, "weights held during the block");
+    expect_results(held, held.result_beats);
+    start_block(held);
+    finish_block(held, 400_000);
+  endtask
+
+  // malformed headers met while a start is pending and while a block runs
+  task automatic test_header_errors();
+    test_case short_block = read_case("errors");
+    test_case long_block = read_case("stalls");
+    logic [31:0] data;
+    int bad_at;
+    int beats_before;
+    bit queued;
+    watchdog_cycle = core_cycle + 2_000_000;
+    if (short_block.row_length == long_block.row_length)
+      note("warning: errors and stalls have the same row length");
+    init_dut(1'b1);
+    ready_mode = READY_HIGH;
+
+    // unknown KIND while a start is pending, its payload row headers discarded by count
+    push_load(short_block, 0, short_block.weight_beats);
+    ld_limit = ld_count;
+    wait_load_taken(ld_count, 20_000, "errors weights");
+    wait_core(8);
+    write_config(short_block);
+    reg_write(REG_CMD, 32'h1);
+    status_expect(ST_BUSY | ST_PENDING, "errors pending");
+    void'(push_beat(make_header(6, 0, 3)));
+    for (int i = 0; i < 3; i++)
+      void'(push_beat(make_header(KIND_ROW, 0, short_block.row_length)));
+    ld_limit = ld_count;
+    wait_load_taken(ld_count, 2000, "unknown KIND while pending");
+    wait_core(8);
+    flags_expect(FLAG_HDR_ERR | FLAG_ABORT, "unknown KIND while pending");
+    status_expect(ST_DROP, "unknown KIND while pending");
+    irq_expect(1'b1, "unknown KIND while pending");
+    flags_clear(FLAG_HDR_ERR | FLAG_ABORT);
+
+    // rows of the ended block are dropped, and an accepted start ends the drop
+    push_load(short_block, short_block.weight_beats, short_block.load_beats);
+    ld_limit = ld_count;
+    wait_load_taken(ld_count, 5000, "rows dropped after the pending abort");
+    wait_core(8);
+    status_expect(ST_DROP, "rows dropped after the pending abort");
+    flags_expect(32'h0, "rows dropped after the pending abort");
+    push_load(short_block, short_block.weight_beats, short_block.load_beats);
+    run_pushed(short_block, 200_000);
+    note("unknown KIND while pending checked");
+
+    // unknown KIND between two rows of a running block, before any result exists
+    expect_results(short_block, short_block.result_beats);
+    start_block(short_block);
+    push_load(short_block, short_block.weight_beats, short_block.weight_beats + 2 * (1 + short_block.row_length));
+    void'(push_beat(make_header(9, 'h55, 2)));
+    for (int i = 0; i < 2; i++)
+      void'(push_beat(make_header(KIND_ROW, 0, short_block.row_length)));
+    ld_limit = ld_count;
+    push_load(short_block, short_block.weight_beats + 2 * (1 + short_block.row_length), short_block.load_beats);
+    wait_load_taken(ld_limit, 20_000, "unknown KIND while running");
+    wait_core(8);
+    flags_expect(FLAG_HDR_ERR | FLAG_ABORT, "unknown KIND while running");
+    status_expect(ST_DROP, "unknown KIND while running, no result queued");
+    if (res_index != res_count - short_block.result_beats)
+      fail("a result came out of a block aborted before its last row");
+    res_count = res_index;
+    flags_clear(FLAG_HDR_ERR | FLAG_ABORT);
+
+    // its last row is dropped, then a weight header ends the drop
+    ld_limit = ld_count;
+    wait_load_taken(ld_count, 5000, "last row of the aborted block");
+    wait_core(8);
+    status_expect(ST_DROP, "last row of the aborted block");
+    push_load(short_block, 0, 1 + count_of(short_block.load[0]));
+    ld_limit = ld_count;
+    wait_load_taken(ld_count, 5000, "weight burst after the drop");
+    wait_core(8);
+    status_expect(32'h0, "weight burst after the drop");
+    flags_expect(32'h0, "weight burst after the drop");
+    run_single(short_block, 200_000);
+    note("unknown KIND while running checked");
+
+    // unknown KIND once the running block has taken every row, its results held back
+    push_load(long_block, 0, long_block.load_beats);
+    expect_results(long_block, long_block.result_beats);
+    start_block(long_block);
+    ld_limit = ld_count;
+    hold_results_after(ld_count, "stalls rows");
+    for (int i = 0; res_valid !== 1'b1; i++) begin
+      if (i > 100_000)
+        fail("no result offered after the last row of stalls");
+      @(negedge core_clk);
+    end
+    wait_core(500);
+    beats_before = res_index;
+    void'(push_beat(make_header(7, 0, 1)));
+    void'(push_beat(make_header(KIND_ROW, 0, long_block.row_length)));
+    ld_limit = ld_count;
+    wait_load_taken(ld_count, 200, "unknown KIND after the last row");
+    wait_core(8);
+    queued = res_valid;
+    flags_expect(FLAG_HDR_ERR | FLAG_ABORT, "unknown KIND after the last row");
+    reg_read(REG_STATUS, data);
+    if ((data & (ST_PENDING | ST_RUNNING | ST_DROP | ST_BURST_OPEN)) != ST_DROP || (queued && (data & ST_BUSY) == 0))
+      fail($sformatf("unknown KIND after the last row: STATUS %08h, result queued %b", data, queued));
+    ready_mode = READY_HIGH;
+    poll_register(REG_STATUS, ST_BUSY, 32'h0, 100_000, "queued results after the abort", data);
+    if (queued && res_index == beats_before)
+      fail("no queued result came out after the abort");
+    note($sformatf("abort after the last row: %0d of %0d results, %0d came out afterwards", res_index -
+                   (res_count - long_block.result_beats), long_block.result_beats, res_index - beats_before));
+    res_count = res_index;
+    status_expect(ST_DROP, "after the queued results");
+    flags_expect(FLAG_HDR_ERR | FLAG_ABORT, "no DONE after the abort");
+    flags_clear(FLAG_HDR_ERR | FLAG_ABORT);
+    run_single(short_block, 200_000);
+    note("unknown KIND after the last row checked");
+
+    // START + COUNT beyond the macro behind the rows of a running block: held, then malformed when taken
+    expect_results(short_block, short_block.result_beats);
+    start_block(short_block);
+    push_load(short_block, short_block.weight_beats, short_block.load_beats);
+    bad_at = push_beat(make_header(KIND_EXPAND, 200, 100));
+    push_decoys(50);
+    ld_limit = ld_count;
+    hold_results_after(bad_at, "errors rows ahead of the malformed weight header");
+    expect_held(bad_at, "malformed weight header while running");
+    flags_expect(32'h0, "malformed weight header while running");
+    status_expect(ST_BUSY | ST_RUNNING, "malformed weight header while running");
+    ready_mode = READY_HIGH;
+    wait_results(res_count, 200_000, "errors with a weight header held");
+    wait_load_taken(ld_count, 5000, "malformed weight burst discarded");
+    wait_core(8);
+    flags_expect(FLAG_DONE | FLAG_HDR_ERR, "malformed weight header taken after the block");
+    status_expect(32'h0, "malformed weight header taken after the block");
+    flags_clear(FLAG_DONE | FLAG_HDR_ERR);
+    irq_expect(1'b0, "flags cleared");
+
+    // the expand words that the decoys name are unchanged
+    push_load(short_block, short_block.weight_beats, short_block.load_beats);
+    run_pushed(short_block, 200_000);
+    note("malformed weight header while running checked");
+  endtask
+
   // choose the test, then wait for its process to finish
   int selected = 0;
   bit test_finished = 1'b0;
 
   initial begin
-    string names [10] = '{"workload", "workload_toggle", "stride2", "s1_nores", "smallest", "stalls", "b2b",
-                          "regs_errors", "core_reset", "apb_reset"};
+    string names [12] = '{"workload", "workload_toggle", "stride2", "s1_nores", "smallest", "stalls", "b2b",
+                          "regs_errors", "core_reset", "apb_reset", "ld_enable", "header_errors"};
+    string list;
+    string chain [$];
+    int order [$];
+    int from;
+    int found;
     $timeformat(-9, 3, " ns", 12);
-    if ($value$plusargs("test=%s", test_name) == 0)
+    if ($value$plusargs("test=%s", list) == 0)
       fail("no +test= given");
     if ($value$plusargs("seed=%d", seed) == 0)
       seed = 1;
-    foreach (names[i])
-      if (names[i] == test_name)
-        selected = i + 1;
-    if (selected == 0)
-      fail({"unknown test ", test_name});
-    note("starting");
-    wait (test_finished);
-    check_quiet();
+
+    // split a chain of tests, separated by commas
+    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list.getc(i) == ",") begin
+        chain.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    foreach (chain[k]) begin
+      found = 0;
+      foreach (names[i])
+        if (names[i] == chain[k])
+          found = i + 1;
+      if (found == 0)
+        fail({"unknown test ", chain[k]});
+      order.push_back(found);
+    end
+
+    // run each test in its own process, one after the other
+    foreach (order[k]) begin
+      test_name = chain[k];
+      note("starting");
+      selected = order[k];
+      wait (test_finished);
+      test_finished = 1'b0;
+      check_quiet();
+    end
     note($sformatf("done at core cycle %0d", core_cycle));
     $display("BENCH PASS");
     $finish(0);
@@ -1747,6 +2080,18 @@ module irb_tb;
   initial begin
     wait (selected == 10);
     test_apb_reset();
+    test_finished = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 11);
+    test_ld_enable();
+    test_finished = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 12);
+    test_header_errors();
     test_finished = 1'b1;
   end
 
