@@ -324,7 +324,9 @@ Headers that arrive early are held with ``ld_ready`` low and lose nothing:
   then checked against that block's row length.
 
 A header of an unknown ``KIND`` is malformed as soon as it reaches the head. A weight or parameter
-header whose ``START`` and ``COUNT`` do not fit is malformed when it is taken.
+header whose ``COUNT`` is 0, or whose ``START`` and ``COUNT`` do not fit, is malformed when it is
+taken. A weight or parameter header may also be accepted into the load unit and held there until
+the block ends. ``BURST_OPEN`` is then set while it waits, and no further beat is accepted.
 
 Header errors
 -------------
@@ -347,7 +349,9 @@ core reset ``CTRL.LD_EN`` is 0, and the load unit accepts and discards every bea
 of a cut burst cannot be parsed as headers. To resume:
 
 1. Stop or drain the source until its next beat is a header.
-2. Write ``CTRL.LD_EN`` to 1. The next beat accepted is parsed as a header.
+2. Write ``CTRL.LD_EN`` to 1. The write takes effect in the core before its APB access completes,
+   and the first beat accepted after that is parsed as a header. A beat offered while the write is
+   in flight can be discarded or parsed, so keep ``ld_valid`` low until the access has completed.
 
 Clearing ``LD_EN`` at any time returns the load unit to discarding. A burst in progress is then
 lost, and ``BURST_OPEN`` clears.
