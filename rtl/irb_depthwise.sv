@@ -80,14 +80,20 @@ module irb_depthwise
   logic       valid_c, first_c, last_c;
   logic       valid_d, first_d, last_d;
   logic       valid_e, first_e, last_e;
-  logic       done_f;
+  logic       valid_f, last_f;
+  logic       done_g;
   logic [2:0] mask_a, mask_b;
   logic [5:0] bank_a, bank_b;
   logic [1:0] slice_a, slice_b;
 
   logic [LANES*8-1:0] window_c [3];
   logic signed [15:0] product_d [LANES][3];
-  logic signed [17:0] sum_e [LANES];
+  logic signed [16:0] pair_e [LANES];
+  logic signed [15:0] single_e [LANES];
+  logic signed [17:0] sum_f [LANES];
+  logic [4*LANES-1:0] first_f;
+  logic [31:0]        initial_value [LANES];
+  logic [31:0]        operand [LANES];
   logic [31:0]        acc [LANES];
   logic [LANES*32-1:0] acc_word;
 
@@ -258,13 +264,15 @@ module irb_depthwise
       valid_c <= 1'b0;
       valid_d <= 1'b0;
       valid_e <= 1'b0;
-      done_f <= 1'b0;
+      valid_f <= 1'b0;
+      done_g <= 1'b0;
     end else begin
       valid_b <= valid_a;
       valid_c <= valid_b;
       valid_d <= valid_c;
       valid_e <= valid_d;
-      done_f <= valid_e && last_e;
+      valid_f <= valid_e;
+      done_g <= valid_f && last_f;
     end
   end
 
@@ -280,6 +288,7 @@ module irb_depthwise
     last_d <= last_c;
     first_e <= first_d;
     last_e <= last_d;
+    last_f <= last_e;
   end
 
   // rotate banks onto kernel rows, slice the group and mask padding
@@ -303,18 +312,39 @@ module irb_depthwise
       end
     end
 
-    // reduce and accumulate
+    // reduce in two steps
     always_ff @(posedge gclk) begin
-      sum_e[k] <= 18'(product_d[k][0]) + 18'(product_d[k][1]) + 18'(product_d[k][2]);
+      pair_e[k] <= 17'(product_d[k][0]) + 17'(product_d[k][1]);
+      single_e[k] <= product_d[k][2];
     end
 
+    // zero the sum between groups, so that the accumulator needs no enable
     always_ff @(posedge gclk) begin
-      if (valid_e) begin
-        if (first_e)
-          acc[k] <= bias_head[32*k +: 32] + 32'(sum_e[k]);
-        else
-          acc[k] <= acc[k] + 32'(sum_e[k]);
+      if (valid_e)
+        sum_f[k] <= 18'(pair_e[k]) + 18'(single_e[k]);
+      else
+        sum_f[k] <= 18'd0;
+    end
+
+    // take the bias one cycle ahead of the first accumulation
+    always_ff @(posedge gclk) begin
+      if (valid_e && first_e)
+        initial_value[k] <= bias_head[32*k +: 32];
+    end
+
+    // keep a copy of the first flag for each byte, so that no select net spans the array
+    for (genvar b = 0; b < 4; b++) begin : g_byte
+      (* keep *)
+      always_ff @(posedge gclk) begin
+        first_f[4*k+b] <= valid_e && first_e;
       end
+
+      assign operand[k][8*b +: 8] = first_f[4*k+b] ? initial_value[k][8*b +: 8] : acc[k][8*b +: 8];
+    end
+
+    // accumulate: register, initial-value select and add
+    always_ff @(posedge gclk) begin
+      acc[k] <= operand[k] + 32'(sum_f[k]);
     end
 
     assign acc_word[32*k +: 32] = acc[k];
@@ -322,12 +352,12 @@ module irb_depthwise
 
   assign tap_pop = valid_c;
   assign bias_pop = valid_e && first_e;
-  assign scale_pop = done_f;
+  assign scale_pop = done_g;
 
   irb_requant u_requant (
     .clk        (gclk),
     .clear      (restart),
-    .in_valid   (done_f),
+    .in_valid   (done_g),
     .acc        (acc_word),
     .scale_word (scale_head),
     .shift      (cfg.shift_depth),

@@ -57,12 +57,17 @@ module irb_expand
   logic        valid2, first2, last2;
   logic        valid3, first3, last3;
   logic        valid4, first4, last4;
-  logic        done5;
+  logic        valid5, last5;
+  logic        done6;
   logic [31:0] pixel1;
   logic [31:0] pixel2;
   logic [WIDE_BITS-1:0] weight2;
   logic signed [15:0] product3 [LANES][LANES];
-  logic signed [17:0] sum4 [LANES];
+  logic signed [16:0] pair4 [LANES][2];
+  logic signed [17:0] sum5 [LANES];
+  logic [4*LANES-1:0] first5;
+  logic [31:0] initial_value [LANES];
+  logic [31:0] operand [LANES];
   logic [31:0] acc [LANES];
   logic [LANES*32-1:0] acc_word;
 
@@ -154,13 +159,15 @@ module irb_expand
       valid2 <= 1'b0;
       valid3 <= 1'b0;
       valid4 <= 1'b0;
-      done5 <= 1'b0;
+      valid5 <= 1'b0;
+      done6 <= 1'b0;
     end else begin
       valid1 <= issue;
       valid2 <= valid1;
       valid3 <= valid2;
       valid4 <= valid3;
-      done5 <= valid4 && last4;
+      valid5 <= valid4;
+      done6 <= valid5 && last5;
     end
   end
 
@@ -173,6 +180,7 @@ module irb_expand
     last3 <= last2;
     first4 <= first3;
     last4 <= last3;
+    last5 <= last4;
   end
 
   // select the input group, register the weight word
@@ -191,31 +199,52 @@ module irb_expand
     end
   end
 
-  // reduce and accumulate
+  // reduce in two steps
   for (genvar e = 0; e < LANES; e++) begin : g_acc
     always_ff @(posedge gclk) begin
-      sum4[e] <= 18'(product3[e][0]) + 18'(product3[e][1]) + 18'(product3[e][2]) + 18'(product3[e][3]);
+      pair4[e][0] <= 17'(product3[e][0]) + 17'(product3[e][1]);
+      pair4[e][1] <= 17'(product3[e][2]) + 17'(product3[e][3]);
     end
 
+    // zero the sum between groups, so that the accumulator needs no enable
     always_ff @(posedge gclk) begin
-      if (valid4) begin
-        if (first4)
-          acc[e] <= bias_head[32*e +: 32] + 32'(sum4[e]);
-        else
-          acc[e] <= acc[e] + 32'(sum4[e]);
+      if (valid4)
+        sum5[e] <= 18'(pair4[e][0]) + 18'(pair4[e][1]);
+      else
+        sum5[e] <= 18'd0;
+    end
+
+    // take the bias one cycle ahead of the first accumulation
+    always_ff @(posedge gclk) begin
+      if (valid4 && first4)
+        initial_value[e] <= bias_head[32*e +: 32];
+    end
+
+    // keep a copy of the first flag for each byte, so that no select net spans the array
+    for (genvar b = 0; b < 4; b++) begin : g_byte
+      (* keep *)
+      always_ff @(posedge gclk) begin
+        first5[4*e+b] <= valid4 && first4;
       end
+
+      assign operand[e][8*b +: 8] = first5[4*e+b] ? initial_value[e][8*b +: 8] : acc[e][8*b +: 8];
+    end
+
+    // accumulate: register, initial-value select and add
+    always_ff @(posedge gclk) begin
+      acc[e] <= operand[e] + 32'(sum5[e]);
     end
 
     assign acc_word[32*e +: 32] = acc[e];
   end
 
   assign bias_pop = valid4 && first4;
-  assign scale_pop = done5;
+  assign scale_pop = done6;
 
   irb_requant u_requant (
     .clk        (gclk),
     .clear      (restart),
-    .in_valid   (done5),
+    .in_valid   (done6),
     .acc        (acc_word),
     .scale_word (scale_head),
     .shift      (cfg.shift_expand),

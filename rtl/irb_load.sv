@@ -98,6 +98,11 @@ module irb_load
 
   logic [2*WIDE_BITS-1:0] entry [2];
   logic [1:0] full;
+  logic [1:0] full_seen;
+  logic [1:0] landed;
+  logic       pixel_write;
+  logic       pixel_entry;
+  logic       pixel_high;
   logic [1:0] expand_done;
   logic [1:0] residual_done;
   logic [1:0] entry_free;
@@ -276,10 +281,13 @@ module irb_load
   end
 
   always_ff @(posedge clk) begin
-    if (state == S_WRITE && accept) begin
+    if (state == S_WRITE && accept)
       write_addr <= next_addr;
-      write_data <= ld_data;
-    end
+  end
+
+  // capture every beat with no gate in front, the write strobes pick the ones taken
+  always_ff @(posedge clk) begin
+    write_data <= ld_data;
   end
 
   assign wexp_we = write_valid && write_kind == KIND_EXPAND[1:0];
@@ -336,18 +344,34 @@ module irb_load
   // pixel buffer, two entries of one pixel each
   assign buffer_clear = rst || block_abort || block_done;
 
-  always_ff @(posedge gclk) begin
-    if (state == S_ROW && accept && row_reached) begin
-      if (second_beat)
-        entry[fill][WIDE_BITS +: WIDE_BITS] <= ld_data;
-      else
-        entry[fill][0 +: WIDE_BITS] <= ld_data;
+  // write a pixel beat from the captured beat one cycle after it is taken
+  always_ff @(posedge clk) begin
+    if (buffer_clear)
+      pixel_write <= 1'b0;
+    else
+      pixel_write <= state == S_ROW && accept && row_reached;
+    pixel_entry <= fill;
+    pixel_high <= second_beat;
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_entry
+    always_ff @(posedge gclk) begin
+      if (pixel_write && pixel_entry == 1'(k)) begin
+        if (pixel_high)
+          entry[k][WIDE_BITS +: WIDE_BITS] <= write_data;
+        else
+          entry[k][0 +: WIDE_BITS] <= write_data;
+      end
     end
   end
+
+  // an entry can be read once its last beat has landed
+  assign landed = full & full_seen;
 
   always_ff @(posedge clk) begin
     if (buffer_clear) begin
       full <= 2'b00;
+      full_seen <= 2'b00;
       expand_done <= 2'b00;
       residual_done <= 2'b00;
       fill <= 1'b0;
@@ -356,6 +380,7 @@ module irb_load
       residual_entry <= 1'b0;
     end else begin
       full <= full_next;
+      full_seen <= full;
       fill <= fill_next;
       if (state == S_ROW && accept && row_reached && two_beats)
         second_beat <= !second_beat;
@@ -376,7 +401,7 @@ module irb_load
     end
   end
 
-  assign pixel_valid = full[expand_entry] && !expand_done[expand_entry];
+  assign pixel_valid = landed[expand_entry] && !expand_done[expand_entry];
   assign pixel_data = entry[expand_entry];
 
   // residual columns, written from the pixel buffer into the row's slot
@@ -384,7 +409,7 @@ module irb_load
   assign residual_row_used = 11'(residual_row) + 11'(cfg.pad_top) >= 11'd1
                              && 11'(residual_row) + 11'(cfg.pad_top) <= 11'(out_rows);
   assign residual_column_used = !residual_index[5] && residual_index[4:0] < out_cols;
-  assign residual_active = full[residual_entry] && !residual_done[residual_entry];
+  assign residual_active = landed[residual_entry] && !residual_done[residual_entry];
   assign residual_need = cfg.residual && residual_row_used && residual_column_used;
   assign residual_word_last = cfg.cin_groups[2:1] - 2'd1;
 

@@ -60,8 +60,14 @@ module irb_project
   logic        res_arrive;
   logic        res_written;
   logic [RES_BITS-1:0] res_word;
+  logic        residual_on;
+  logic [4:0]  shift_held;
   logic        init_ready;
   logic        init_make;
+  logic        init_shifted;
+  logic        init_push;
+  logic [LANES*32-1:0] init_bias;
+  logic [LANES*32-1:0] init_residual;
   logic [LANES*32-1:0] init_value;
   logic [LANES*32-1:0] init_head;
   logic [2:0]  init_count;
@@ -91,12 +97,17 @@ module irb_project
   logic        valid2, first2, last2;
   logic        valid3, first3, last3;
   logic        valid4, first4, last4;
-  logic        done5;
+  logic        valid5, last5;
+  logic        done6;
   logic [LANES*8-1:0] slice1;
   logic [LANES*8-1:0] slice2;
   logic [WIDE_BITS-1:0] weight2;
   logic signed [15:0] product3 [LANES][LANES];
-  logic signed [17:0] sum4 [LANES];
+  logic signed [16:0] pair4 [LANES][2];
+  logic signed [17:0] sum5 [LANES];
+  logic [4*LANES-1:0] first5;
+  logic [31:0] initial_value [LANES];
+  logic [31:0] operand [LANES];
   logic [31:0] acc [LANES];
   logic [LANES*32-1:0] acc_word;
 
@@ -118,6 +129,12 @@ module irb_project
   assign column_last = 4'(out_cols - 5'd1);
   assign row_last = out_rows - 10'd1;
 
+  // keep local copies of the residual settings, the configuration is stable during a block
+  always_ff @(posedge gclk) begin
+    residual_on <= cfg.residual;
+    shift_held <= cfg.shift_residual;
+  end
+
   // fetch the residual word of each pair of output groups
   always_ff @(posedge gclk) begin
     if (restart) begin
@@ -126,7 +143,7 @@ module irb_project
       res_arrive <= 1'b0;
       res_have <= 1'b0;
     end else begin
-      res_re <= cfg.residual && !res_have && !res_re && !res_pending && !res_arrive
+      res_re <= residual_on && !res_have && !res_re && !res_pending && !res_arrive
                 && !fetch_output[0] && res_written;
       res_arrive <= res_re;
       if (res_re)
@@ -150,18 +167,40 @@ module irb_project
   assign fetch_need = 11'(fetch_row) + 11'd2 - 11'(cfg.pad_top);
   assign res_written = 11'(residual_rows) >= fetch_need;
 
-  // bias plus the shifted residual, one output group ahead
-  assign init_ready = bias_count != 3'd0 && init_count < 3'(INIT_DEPTH)
-                      && (!cfg.residual || res_have);
+  // bias plus the shifted residual, one output group ahead: shift, add, then push
+  assign init_ready = bias_count != 3'd0 && init_count + 3'(init_shifted) + 3'(init_push) < 3'(INIT_DEPTH)
+                      && (!residual_on || res_have);
   assign init_make = init_ready && !restart;
 
-  for (genvar o = 0; o < LANES; o++) begin : g_init
-    logic signed [31:0] residual_term;
+  always_ff @(posedge gclk) begin
+    if (restart) begin
+      init_shifted <= 1'b0;
+      init_push <= 1'b0;
+    end else begin
+      init_shifted <= init_make;
+      init_push <= init_shifted;
+    end
+  end
 
-    assign residual_term = cfg.residual
-                           ? 32'($signed(res_word[8*(LANES*fetch_output[0]+o) +: 8])) <<< cfg.shift_residual
-                           : 32'sd0;
-    assign init_value[32*o +: 32] = bias_head[32*o +: 32] + residual_term;
+  for (genvar o = 0; o < LANES; o++) begin : g_init
+    logic signed [31:0] residual_input;
+
+    assign residual_input = 32'($signed(res_word[8*(LANES*fetch_output[0]+o) +: 8]));
+
+    always_ff @(posedge gclk) begin
+      if (init_make) begin
+        init_bias[32*o +: 32] <= bias_head[32*o +: 32];
+        if (residual_on)
+          init_residual[32*o +: 32] <= residual_input <<< shift_held;
+        else
+          init_residual[32*o +: 32] <= 32'd0;
+      end
+    end
+
+    always_ff @(posedge gclk) begin
+      if (init_shifted)
+        init_value[32*o +: 32] <= init_bias[32*o +: 32] + init_residual[32*o +: 32];
+    end
   end
 
   assign bias_pop = init_make;
@@ -192,7 +231,7 @@ module irb_project
   ) u_init (
     .clk       (gclk),
     .clear     (restart),
-    .push      (init_make),
+    .push      (init_push),
     .push_data (init_value),
     .pop       (init_pop),
     .head      (init_head),
@@ -274,13 +313,15 @@ module irb_project
       valid2 <= 1'b0;
       valid3 <= 1'b0;
       valid4 <= 1'b0;
-      done5 <= 1'b0;
+      valid5 <= 1'b0;
+      done6 <= 1'b0;
     end else begin
       valid1 <= issue;
       valid2 <= valid1;
       valid3 <= valid2;
       valid4 <= valid3;
-      done5 <= valid4 && last4;
+      valid5 <= valid4;
+      done6 <= valid5 && last5;
     end
   end
 
@@ -293,6 +334,7 @@ module irb_project
     last3 <= last2;
     first4 <= first3;
     last4 <= last3;
+    last5 <= last4;
   end
 
   // register the depthwise slice and the weight word
@@ -311,31 +353,52 @@ module irb_project
     end
   end
 
-  // reduce and accumulate
+  // reduce in two steps
   for (genvar o = 0; o < LANES; o++) begin : g_acc
     always_ff @(posedge gclk) begin
-      sum4[o] <= 18'(product3[o][0]) + 18'(product3[o][1]) + 18'(product3[o][2]) + 18'(product3[o][3]);
+      pair4[o][0] <= 17'(product3[o][0]) + 17'(product3[o][1]);
+      pair4[o][1] <= 17'(product3[o][2]) + 17'(product3[o][3]);
     end
 
+    // zero the sum between groups, so that the accumulator needs no enable
     always_ff @(posedge gclk) begin
-      if (valid4) begin
-        if (first4)
-          acc[o] <= init_head[32*o +: 32] + 32'(sum4[o]);
-        else
-          acc[o] <= acc[o] + 32'(sum4[o]);
+      if (valid4)
+        sum5[o] <= 18'(pair4[o][0]) + 18'(pair4[o][1]);
+      else
+        sum5[o] <= 18'd0;
+    end
+
+    // take the initial value one cycle ahead of the first accumulation
+    always_ff @(posedge gclk) begin
+      if (valid4 && first4)
+        initial_value[o] <= init_head[32*o +: 32];
+    end
+
+    // keep a copy of the first flag for each byte, so that no select net spans the array
+    for (genvar b = 0; b < 4; b++) begin : g_byte
+      (* keep *)
+      always_ff @(posedge gclk) begin
+        first5[4*o+b] <= valid4 && first4;
       end
+
+      assign operand[o][8*b +: 8] = first5[4*o+b] ? initial_value[o][8*b +: 8] : acc[o][8*b +: 8];
+    end
+
+    // accumulate: register, initial-value select and add
+    always_ff @(posedge gclk) begin
+      acc[o] <= operand[o] + 32'(sum5[o]);
     end
 
     assign acc_word[32*o +: 32] = acc[o];
   end
 
   assign init_pop = valid4 && first4;
-  assign scale_pop = done5;
+  assign scale_pop = done6;
 
   irb_requant u_requant (
     .clk        (gclk),
     .clear      (restart),
-    .in_valid   (done5),
+    .in_valid   (done6),
     .acc        (acc_word),
     .scale_word (scale_head),
     .shift      (cfg.shift_project),

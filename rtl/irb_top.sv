@@ -31,8 +31,20 @@ module irb_top
     $error("irb_top supports LANES = 4 only");
   end
 
-  logic core_rst_n_sync;
-  logic core_rst;
+  localparam int RESET_COPIES = 9;
+  localparam int RST_BRIDGE = 0;
+  localparam int RST_REGS = 1;
+  localparam int RST_LOAD = 2;
+  localparam int RST_RESULT = 3;
+  localparam int RST_SEQ = 4;
+  localparam int RST_PARAM = 5;
+  localparam int RST_EXPAND = 6;
+  localparam int RST_DEPTH = 7;
+  localparam int RST_PROJECT = 8;
+
+  logic                    core_rst_n_sync;
+  logic [RESET_COPIES-1:0] unit_rst;
+  logic                    core_rst;
 
   // register file
   logic        reg_access;
@@ -58,8 +70,12 @@ module irb_top
   logic ev_hdr_err;
   logic ev_abort;
   logic ev_done;
-  logic restart;
-  logic unit_enable;
+  logic block_restart;
+  logic seq_restart;
+  logic param_restart;
+  logic expand_restart;
+  logic depth_restart;
+  logic project_restart;
 
   // geometry
   logic [4:0] out_cols;
@@ -160,16 +176,24 @@ module irb_top
   logic [2:0] row_latency;
   logic       sustained_shape;
 
-  // core reset synchronizer
+  // core reset synchronizer, two stages here and the third repeated below
   irb_sync #(
-    .STAGES (3)
+    .STAGES (2)
   ) u_core_reset_sync (
     .clk (core_clk),
     .d   (core_rst_n),
     .q   (core_rst_n_sync)
   );
 
-  assign core_rst = !core_rst_n_sync;
+  // repeat the third stage for each unit, so that no reset net spans the die
+  for (genvar u = 0; u < RESET_COPIES; u++) begin : g_reset
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      unit_rst[u] <= !core_rst_n_sync;
+    end
+  end
+
+  assign core_rst = unit_rst[RST_BRIDGE];
 
   // scan chains are stitched after synthesis
   assign scan_out = 16'd0;
@@ -203,7 +227,7 @@ module irb_top
 
   irb_regs u_regs (
     .clk           (core_clk),
-    .rst           (core_rst),
+    .rst           (unit_rst[RST_REGS]),
     .scan_en       (scan_en),
     .reg_access    (reg_access),
     .reg_write     (reg_write),
@@ -226,12 +250,16 @@ module irb_top
   );
 
   // units restart at reset, at the start of a block and after its end
-  assign restart = core_rst || block_begin || block_abort || block_done;
-  assign unit_enable = running || restart;
+  assign block_restart = block_begin || block_abort || block_done;
+  assign seq_restart = unit_rst[RST_SEQ] || block_restart;
+  assign param_restart = unit_rst[RST_PARAM] || block_restart;
+  assign expand_restart = unit_rst[RST_EXPAND] || block_restart;
+  assign depth_restart = unit_rst[RST_DEPTH] || block_restart;
+  assign project_restart = unit_rst[RST_PROJECT] || block_restart;
 
   irb_load u_load (
     .clk                (core_clk),
-    .rst                (core_rst),
+    .rst                (unit_rst[RST_LOAD]),
     .scan_en            (scan_en),
     .cfg                (cfg),
     .ld_en              (ld_en),
@@ -274,7 +302,7 @@ module irb_top
 
   irb_seq u_seq (
     .clk                (core_clk),
-    .restart            (restart),
+    .restart            (seq_restart),
     .cfg                (cfg),
     .out_cols           (out_cols),
     .out_rows           (out_rows),
@@ -296,8 +324,8 @@ module irb_top
 
   irb_param_port u_param (
     .clk                 (core_clk),
-    .restart             (restart),
-    .enable              (unit_enable),
+    .restart             (param_restart),
+    .enable              (running || param_restart),
     .scan_en             (scan_en),
     .running             (running),
     .cfg                 (cfg),
@@ -334,8 +362,8 @@ module irb_top
 
   irb_expand u_expand (
     .clk          (core_clk),
-    .restart      (restart),
-    .enable       (unit_enable),
+    .restart      (expand_restart),
+    .enable       (running || expand_restart),
     .scan_en      (scan_en),
     .cfg          (cfg),
     .pixel_valid  (pixel_valid),
@@ -360,8 +388,8 @@ module irb_top
 
   irb_depthwise u_depthwise (
     .clk          (core_clk),
-    .restart      (restart),
-    .enable       (unit_enable),
+    .restart      (depth_restart),
+    .enable       (running || depth_restart),
     .scan_en      (scan_en),
     .cfg          (cfg),
     .out_cols     (out_cols),
@@ -393,8 +421,8 @@ module irb_top
 
   irb_project u_project (
     .clk            (core_clk),
-    .restart        (restart),
-    .enable         (unit_enable),
+    .restart        (project_restart),
+    .enable         (running || project_restart),
     .scan_en        (scan_en),
     .cfg            (cfg),
     .out_cols       (out_cols),
@@ -427,7 +455,7 @@ module irb_top
 
   irb_result u_result (
     .clk        (core_clk),
-    .rst        (core_rst),
+    .rst        (unit_rst[RST_RESULT]),
     .scan_en    (scan_en),
     .push       (beat_push),
     .push_data  (beat_data),
@@ -520,11 +548,11 @@ module irb_top
   );
 
   // no line-buffer bank is read and written in one cycle
-  assert property (@(posedge core_clk) disable iff (core_rst) (expand_lb_we & depth_lb_ce) == 4'd0);
+  assert property (@(posedge core_clk) disable iff (expand_restart || depth_restart) (expand_lb_we & depth_lb_ce) == 4'd0);
 
   // count the cycles from the last write of a row that depthwise waits for to its first read
   always_ff @(posedge core_clk) begin
-    if (restart)
+    if (seq_restart)
       row_latency <= 3'd0;
     else if (expand_row_done && depth_row_wait)
       row_latency <= 3'd1;
@@ -536,15 +564,16 @@ module irb_top
     end
   end
 
-  assert property (@(posedge core_clk) disable iff (core_rst) row_latency <= 3'd5);
+  assert property (@(posedge core_clk) disable iff (seq_restart) row_latency <= 3'd5);
 
   // in the sustained shape project waits only for a pixel that depthwise could not start for lack of rows
   assign sustained_shape = cfg.cin_groups == 4'd8 && cfg.cexp_words == 4'd8 && cfg.cout_beats == 3'd4;
 
-  assert property (@(posedge core_clk) disable iff (core_rst || restart)
+  assert property (@(posedge core_clk) disable iff (core_rst || seq_restart)
                    !(project_wait && sustained_shape) || half_starved[read_half]);
 
   // neither stream moves inside the reset window
-  assert property (@(posedge core_clk) !core_rst || (!(ld_valid && ld_ready) && !(res_valid && res_ready)));
+  assert property (@(posedge core_clk) !unit_rst[RST_LOAD] || !(ld_valid && ld_ready));
+  assert property (@(posedge core_clk) !unit_rst[RST_RESULT] || !(res_valid && res_ready));
 
 endmodule
