@@ -4,7 +4,8 @@ PYTHON ?= python3
 THREADS ?= 8
 export THREADS
 
-.PHONY: all cases check-cases model-check bench ci early signoff clean
+.PHONY: all cases check-cases model-check bench ci ci-function ci-flow fourstate clean
+SIGNOFF_JOBS ?= 8
 
 all: place
 
@@ -25,6 +26,22 @@ model-check:
 # sign-off groups that need only the sources
 bench:
 	signoff run signoff/irb.toml --only lock,design,bench
+
+# continuous integration: the function checks beside the flow through global placement
+ci:
+	$(MAKE) check-cases model-check
+	$(MAKE) -j 2 ci-function ci-flow
+
+ci-function:
+	signoff run signoff/irb.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci
+
+ci-flow:
+	$(MAKE) flow-ci THREADS=4
+	signoff run signoff/irb.toml --early build/flow/ci/4_place_global.odb --out build/signoff/ci-early
+
+# four-state reset check of the synthesized netlist
+fourstate: synth
+	scripts/fourstate.sh $(FLOW_OUT)/synth.v
 
 -include flow/flow.mk
 

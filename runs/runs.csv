@@ -1,0 +1,13 @@
+run,stage,wns_ps,tns_ns,hold_wns_ps,overflow,drc,cells,cell_area_um2,core_area_um2,record
+r1,global placement,-495.0,-505.8,,0.0997,,118468,15275.0,48169.2,r1_first_synthesis.rst
+r2,global placement,-508.6,-178.3,,0.0987,,82594,10909.1,39994.9,r2_lvt_mapping.rst
+r2,resize,-216.1,-68.6,,,,,,39994.9,r2_lvt_mapping.rst
+r2,detailed placement (stopped),,,,,,,,39994.9,r2_lvt_mapping.rst
+ci5,global placement (CI),,,,0.0999,,80171,11391.5,40894.3,r3_ci_faults.rst
+r4,global placement,-46.4,-0.6,,0.0998,,81191,11391.5,40894.3,r4_closed_at_placement.rst
+r4,resize,0.03,0.0,,,,,,40894.3,r4_closed_at_placement.rst
+r4,detailed placement,1.1,0.0,-2.8,,,79629,11508,40894.3,r4_closed_at_placement.rst
+r5,global placement,-108.9,-0.5,,0.0996,,79389,11401.2,40894.3,r5_one_round_abc.rst
+r5,resize,0.85,0.0,,,,,,40894.3,r5_one_round_abc.rst
+r5,detailed placement,2.5,0.0,1.5,,,77507,11557,40894.3,r5_one_round_abc.rst
+ci6,global placement (CI),,,,0.0992,,79287,11399.0,40894.3,r3_ci_faults.rst
