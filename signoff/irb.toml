@@ -4,7 +4,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/irb/synth/irb_top.v"
+synth = "build/flow/main/synth.v"
 odb = "build/irb/final/irb_top.odb"
 gds = "build/irb/final/irb_top.gds"
 
