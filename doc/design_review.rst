@@ -6,6 +6,12 @@ below comes with a case that fails and the fix that is now in the Bonette-IRB pl
 Bonette-IRB interface. Rows DR-1 to DR-13 are from the first reading and R2-1 to R2-6 from a second
 reading of the corrected plan. Bench runs are named as the testbench names them (``+test=NAME``).
 
+The status is that of commit 0cfe62c. All twelve bench runs pass on its RTL, with every RTL
+assertion enabled, 100% of lines and branches covered, 28 of 30 mutants caught and 20 of 20
+control mutants caught. Two coverage exclusions carry their reasons in the sign-off configuration.
+Floorplan figures are those of run r5, and the floorplan check passed on the same outline in CI run
+ci6. No clock tree, routing or IR-drop run has a record yet.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 8 32 30 16 8
@@ -22,16 +28,18 @@ reading of the corrected plan. Bench runs are named as the testbench names them 
        started at 56% utilization instead of 54%.
      - The outline is sized from the LEF macro sizes with taps included, about 226 x 162 um until
        the first synthesis gives the cell area.
-     - Floorplan script, CI floorplan check (utilization)
-     - fix specified, test pending
+     - Floorplan script, ``scripts/check_floorplan.tcl`` (utilization)
+     - Passed. Sized from the scan netlist with taps counted, 53.97% at the floorplan (run
+       r5). The check passed in run ci6.
    * - DR-2
      - serious
      - Eight macros with four fixed 20 um channels need 213.8 um of width. A smaller cell area
        (LANES = 2, or 21% fewer cells) gives a narrower core in which the row does not fit.
      - The channel width follows from the core width with a 14 um minimum, so the row needs a core
-       of at least 192 um. Below that the floorplan is reopened.
-     - Floorplan script, CI floorplan check (channel widths)
-     - fix specified, test pending
+       of at least 189.8 um. Below that the floorplan script stops and the floorplan is reopened.
+     - Floorplan script, ``scripts/check_floorplan.tcl`` (channels)
+     - Passed. Channels of 26.38 um (run r5), at least 14 um in the check of run ci6. The
+       check failed on a 9 um channel (run r3).
    * - DR-3
      - serious
      - The block took the whole 3% IR drop from the M8 crossings, but the NPU grid's own drop adds to
@@ -39,7 +47,8 @@ reading of the corrected plan. Bench runs are named as the testbench names them 
      - The block keeps 2% and the NPU grid 1%. The Bonette-IRB integration notes state the split
        and the M8 strap pitch that the analysis assumes.
      - ``signoff`` IR check with sources at the M8 crossings
-     - fix specified, test pending
+     - Open. The IR split is not yet analysed, because static IR drop needs the routed
+       design.
    * - DR-4
      - minor
      - A line-buffer read needs the bank rotation, group slice and padding mask (a 16:1 select and an
@@ -47,37 +56,40 @@ reading of the corrected plan. Bench runs are named as the testbench names them 
        stage with about no slack.
      - The select and mask sit ahead of the read register on line-buffer reads only, about 590 ps of
        889.
-     - ``signoff`` timing at SS, worst line-buffer path
-     - fix specified, test pending
+     - Placed timing at SS, then ``signoff`` timing, worst line-buffer path
+     - Passed at placement. The worst line-buffer read arrives at 535 ps with 279 ps of slack
+       (run r5). Routed timing pending.
    * - DR-5
      - minor
      - The core clock pin at the middle of the west edge (y 79 um) lands on the back of ``u_wexp``
        (y 74 to 158 um).
      - Every west pin is below the macro row, with ``core_clk`` at the top of the logic band.
-     - Pin script, CI pin-side check
-     - fix specified, test pending
+     - Floorplan script, ``scripts/check_floorplan.tcl`` (west pins)
+     - Passed. ``core_clk`` at 86.0 um, macro row from 89.0 um (run r5). The pin check passed
+       in run ci6 and failed on a moved ``core_clk`` (run r3).
    * - DR-6
      - serious
      - The clock gate of an idle unit stays shut through a synchronous reset, so its control
        registers keep their power-up values and the first block gives shifted results.
      - Every clock-gate enable is ORed with the synchronized reset of its domain.
      - ``signoff`` gate simulation, ``core_reset`` (reset between blocks with every unit idle)
-     - fix specified, test pending
+     - Passed in ``core_reset``, including the reset between idle blocks. Gate simulation not
+       yet run.
    * - DR-7
      - serious
      - At stride 2, input row 7 waits for a residual slot that only output row 3 frees, and output
        row 3 needs row 7. The block deadlocks.
      - ``u_res`` is written and credited only with the residual enabled.
      - ``stride2``, ``s1_nores``
-     - fix specified, test pending
+     - Passed in ``stride2`` and ``s1_nores``.
    * - DR-8
      - serious
      - Depthwise row 63 waits for padded row 64, which is never written, so the block never ends. A
        padded top row left its bank counted free, so a bank could be read and written in one cycle.
      - A padded row counts as complete and holds no slot, each slot has one held flag, and the
        chip enable of a padded row's bank stays low.
-     - ``workload``, assertion that no bank is read and written in one cycle
-     - fix specified, test pending
+     - ``workload``, RTL assertion that no bank is read and written in one cycle
+     - Passed in ``workload``. The bank read and write assertion held in every run.
    * - DR-9
      - serious
      - A core reset that starts inside an APB access leaves the request up with no acknowledge. APB
@@ -86,7 +98,7 @@ reading of the corrected plan. Bench runs are named as the testbench names them 
        withdraws the request and answers with ``apb_pslverr``. The core acts only on a request seen
        low since its reset ended. A core reset lasts at least three ``apb_pclk`` cycles.
      - ``core_reset``
-     - fix specified, test pending
+     - Passed in ``core_reset``.
    * - DR-10
      - serious
      - The load unit trusted the header's beat count and checked state only at the header. A row
@@ -95,8 +107,8 @@ reading of the corrected plan. Bench runs are named as the testbench names them 
      - The row count must equal the configured row length, start plus count must fit the macro,
        malformed bursts are discarded by their count, and a start is refused while a weight or
        parameter burst is open.
-     - ``regs_errors``
-     - fix specified, test pending
+     - ``regs_errors``, ``header_errors``
+     - Passed in ``regs_errors``, ``header_errors`` and ``header_errors``.
    * - DR-11
      - serious
      - A well-formed weight header queued while the previous block drains was rejected and
@@ -104,23 +116,23 @@ reading of the corrected plan. Bench runs are named as the testbench names them 
      - Early well-formed headers are held with ``ld_ready`` low. Only malformed headers raise an
        error.
      - ``b2b``
-     - fix specified, test pending
+     - Passed in ``b2b``.
    * - DR-12
      - minor
      - The synchronous reset asserts three cycles after the pin falls, and the streams still
        handshake in that window.
      - The Bonette-IRB interface, section Resets, states the window, and the testbench checks that
        no beat moves after it.
-     - ``core_reset``, reset-window assertion
-     - fix specified, test pending
+     - ``core_reset``, reset-window assertions in every run
+     - Passed. The reset-window assertions held in every run.
    * - DR-13
      - minor
      - Depthwise needs five parameter words a group, so the ``u_prm`` port bounds it at about 233
        cycles a pixel, not 96.
      - The figures are corrected, and the testbench checks that project never waits for depthwise
        in the sustained workload.
-     - ``workload``
-     - fix specified, test pending
+     - ``workload``, pacing assertion in ``irb_top``
+     - Passed in ``workload`` (297 cycles a pixel), with the pacing assertion in ``irb_top``.
    * - R2-1
      - serious
      - A start accepted between two weight bursts deadlocks. The next weight header is held until
@@ -128,14 +140,14 @@ reading of the corrected plan. Bench runs are named as the testbench names them 
      - An accepted start is pending, and the engine still takes weight and parameter bursts, until
        an input-row header reaches the head of the load stream.
      - ``b2b``
-     - fix specified, test pending
+     - Passed in ``b2b``.
    * - R2-2
      - serious
      - The next block's first input rows, arriving early, were checked against the previous block's
        row length and discarded as malformed.
      - Each input-row header is held until its own block has started, and is checked only then.
      - ``b2b`` with different row lengths
-     - fix specified, test pending
+     - Passed in ``b2b``.
    * - R2-3
      - serious
      - A malformed row header during a block left the block unable to finish, and its remaining rows
@@ -143,15 +155,15 @@ reading of the corrected plan. Bench runs are named as the testbench names them 
      - A header error while a start is pending or a block is running ends the block with ``ABORT``.
        Input-row bursts are then dropped until the next weight or parameter header or the next
        accepted start.
-     - ``regs_errors``
-     - fix specified, test pending
+     - ``regs_errors``, ``header_errors``
+     - Passed in ``regs_errors`` and ``header_errors``.
    * - R2-4
      - serious
      - After a core reset in the middle of a burst, the remaining payload beats were parsed as
        headers.
      - After every core reset the load unit discards beats until software sets ``CTRL.LD_EN``.
-     - ``core_reset``
-     - fix specified, test pending
+     - ``core_reset``, ``ld_enable``
+     - Passed in ``core_reset`` and ``ld_enable``.
    * - R2-5
      - serious
      - Only an upper limit of 350 ps was set on insertion delay while the crossbar is balanced to
@@ -159,8 +171,8 @@ reading of the corrected plan. Bench runs are named as the testbench names them 
        with early stream registers signs off and then fails hold at the crossbar.
      - The stream-latency rule: stream port registers at 320 to 350 ps of insertion at SS, checked
        after the clock tree is built.
-     - Insertion-delay script, run after the clock tree (not yet written)
-     - fix specified, test pending
+     - ``scripts/insertion_delay.tcl`` on the routed design
+     - Script written. Not yet run, because no routed design exists.
    * - R2-6
      - serious
      - A core reset during an APB read could reset the core-side read-data register and return zero
@@ -168,4 +180,4 @@ reading of the corrected plan. Bench runs are named as the testbench names them 
      - The core-side read-data register has no reset and changes only when a new request is
        accepted.
      - ``core_reset`` (reset swept through reads)
-     - fix specified, test pending
+     - Passed in ``core_reset``, with resets swept through APB reads.

@@ -11,8 +11,9 @@ in the Bonette-IRB plan.
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views from the routed database and writes them to
-``build/irb/views/``.
+``make views`` (rules in ``flow/backend.mk``) builds the hand-off views from the routed database
+and writes them to ``build/irb/views/``. The routed run has not completed yet, so none of these
+views exists today. The scripts that write them are in place.
 
 ================  ======================  ==================================================
 View              File                    Contents
@@ -27,15 +28,29 @@ SDC               ``irb_top_func.sdc``,   Constraints of the ``func`` and ``shif
                   ``irb_top_shift.sdc``
 ================  ======================  ==================================================
 
-Each Liberty view is written in a session that has only its own corner loaded, and from constraints
-without a driving cell on the clock ports. Its clock-to-output and setup and hold arcs therefore
-include the block's own clock insertion at that corner.
+The LEF is an abstract of the routed block, with every layer that the block uses obstructed apart
+from the pins. The SPEF is extracted with the kit's rules, and the netlist and both SDC files are
+copies of the final netlist and of the block's own constraints. Each Liberty view is written in a
+session that has only its own corner loaded, and from constraints without a driving cell on the
+clock ports. Its clock-to-output and setup and hold arcs therefore include the block's own clock
+insertion at that corner.
 
 Placement
 ---------
 
-The block is a 1.4:1 rectangle with its long side south. The pin order below holds for a copy placed
-in R0. A copy placed MY has its south-edge order reversed and its APB, clock, reset and scan pins on
+The block is a 1.4:1 rectangle with its long side south. Its outline is fixed at RTL freeze, and
+the figures below are those of run r5.
+
+=========================  ======================
+Figure (run r5)            Value
+=========================  ======================
+Die                        243.594 x 175.230 um
+Core                       239.274 x 170.910 um
+Core margin                2.16 um on every side
+Utilization at floorplan   53.97%
+=========================  ======================
+
+The pin order below holds for a copy placed in R0. A copy placed MY has its south-edge order reversed and its APB, clock, reset and scan pins on
 the east edge, so the crossbar's bit order must then be reversed with it.
 
 The LEF obstructs M1 to M7 over the whole outline apart from the pin shapes, and leaves M8 and M9
@@ -49,7 +64,17 @@ The block has 315 signal pins. The 196 stream pins are on the south edge in the 
 Bonette-IRB interface gives in its section Pin order on the south edge, with the load stream in the
 western part and the result stream in the eastern part. The other 119 pins are on the west edge
 below the macro row, in the order of the Bonette-IRB plan, section Pins, with ``core_clk`` at the
-north end. Pin layers and exact positions are those of the LEF.
+north end. Exact positions are those of the LEF.
+
+=======  ======  =====  ========================  ==============================================
+Edge     Pins    Layer  Pitch (run r5)            Extent (run r5)
+=======  ======  =====  ========================  ==============================================
+South    196     M5     1.152 um                  Load stream from 2.0 um east of the south-west
+                                                  corner, result stream ending 2.0 um from the
+                                                  south-east corner
+West     119     M4     0.672 um                  ``core_clk`` at 86.0 um above the south edge,
+                                                  3 um below the macro row at 89.0 um
+=======  ======  =====  ========================  ==============================================
 
 Routing layers
 --------------
@@ -61,8 +86,19 @@ Power
 -----
 
 The block's power pins are vertical M7 straps of VDD and VSS that run the full height of the block.
-Their pitch and positions are set by the block's power-grid script and stated in the LEF. You connect
-them with V7 vias where the NPU's M8 straps cross them.
+You connect them with V7 vias where the NPU's M8 straps cross them.
+
+===================  ==============================================
+Figure               Value
+===================  ==============================================
+Layer                M7, vertical
+Strap width          0.544 um
+Pitch                10.8 um for each net, one VDD and one VSS strap
+VDD to VSS           5.4 um, centre to centre
+Length               Full die height
+===================  ==============================================
+
+The exact positions are those of the LEF.
 
 Static IR drop is limited to 3% of the supply per rail, and the drop in the NPU grid adds to the drop
 inside the block. The budget is split as follows:
@@ -85,7 +121,8 @@ and assumes this M8 grid over each copy:
 A grid at another offset still feeds each M7 strap every 24 um and changes only the end segments.
 A coarser M8 pitch is outside the block's analysis, and the block's 2% then no longer holds. The
 analysis runs at SS with the sustained workload's activity, with 2.0 mW for each 256x128 macro and
-1.0 mW for the 256x64 added.
+1.0 mW for the 256x64 added. It needs the routed block and has not been run yet, so the block's 2%
+is a budget today, not a result.
 
 Clocks
 ------

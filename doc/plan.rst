@@ -31,16 +31,39 @@ Unit               Work per cycle                   Loop per output pixel  Memor
                                                     cycles                 cycle, one residual word
                                                                            for two output groups
 ``irb_requant``    Scale, round, shift and clamp    One group of 4         None
-(three)            of one result a lane             results at a time
+(three)            of one lane                      results in 4 cycles
 =================  ===============================  =====================  ===========================
 
 Expand does 128 x 32 = 4,096 multiplies a pixel at 16 a cycle, depthwise 128 x 9 = 1,152 at 12 a
 cycle, and project 4,096 at 16 a cycle.
 
-Each array multiplies, reduces and accumulates in separate register stages. The accumulator stage
-holds only its register, the initial-value select and a 32-bit parallel-prefix adder. The initial
-value (zero, the bias, or the bias plus the shifted residual) is computed into a register one group
-ahead. Every macro output is registered before it reaches arithmetic.
+Each array multiplies, reduces and accumulates in separate register stages. The products are
+registered, then summed in pairs, then the pair sums are added (at depthwise, one pair and the third
+product). Between groups the last reduction register is loaded with zero instead of holding its
+value, so the accumulator needs no enable. Its loop is therefore only the accumulator register, a
+2:1 select between the accumulator and the initial value, and a 32-bit parallel-prefix adder back
+into the register. Every macro output is registered before it reaches arithmetic.
+
+The initial value is taken into its own register one cycle before a group's first accumulation.
+The select is driven by a first-of-group flag that is registered 16 times in each array, once for
+each byte of each lane's accumulator. The copies are kept in synthesis, so that no select net spans
+the array and no buffer tree sits in the loop.
+
+At expand and depthwise the initial value is the bias word. Project builds its initial value one
+output group ahead in three register steps, and queues up to two of them:
+
+=====  =====================================================================================
+Step   Register contents
+=====  =====================================================================================
+Shift  The bias, and the residual input shifted left by the residual shift (zero without the
+       residual)
+Add    Their 32-bit sum
+Push   The sum written into the two-entry initial-value queue
+=====  =====================================================================================
+
+The residual flag and shift are read from local copies inside project, which are loaded every cycle
+from the configuration registers. The configuration is stable during a block, and the copies keep
+the configuration nets out of the add.
 
 Expand collects 16 expanded channels of one pixel in a 128-bit staging register and writes the
 line-buffer word whole, because the macros have no write mask. Depthwise reads the same address in
@@ -50,12 +73,34 @@ enable of the bank it would use stays low. Depthwise results fill one half of a 
 while project reads the other half for its whole 256-cycle pixel. Project packs eight results into
 a 64-bit beat and pushes it into the result FIFO.
 
-Each requantizer takes the 48-bit product of the int32 accumulator and the 16-bit scale over two
-register stages. The first forms the partial products and reduces them to two rows, with the
-rounding half (``1 << (shift - 1)``, nothing at shift 0) entered as one more row. The second is
-the 48-bit carry-propagate add. A third stage shifts arithmetically and clamps to the channel's
-bounds. At expand and depthwise the lower bound is raised to zero in hardware, and no parameter can
+Each requantizer takes one group of four accumulators with their scale word, holds them, and feeds
+one lane a cycle into a nine-stage pipeline. The lane's 32-bit accumulator and 16-bit scale form a
+48-bit product.
+
+=====  =====================================================================================
+Stage  Work
+=====  =====================================================================================
+1      Sixteen partial products, reduced to four rows by four levels of carry-save adders
+2      The four rows and the rounding half (``1 << (shift - 1)``, nothing at shift 0) reduced
+       to two rows
+3      Low 16 bits of the 48-bit add, carry registered
+4      Middle 16 bits, carry registered
+5      High 16 bits
+6      Arithmetic right shift by 0 to 31
+7      Saturation to int8
+8      Lower bound of the channel
+9      Upper bound of the channel, and the lane collected into the group's 32-bit result
+=====  =====================================================================================
+
+At expand and depthwise a negative lower bound is raised to zero in hardware, and no parameter can
 switch ReLU6 off.
+
+The requantizers were serialized to save area, after the first synthesis (run r1) came out far
+above the cell estimate (see Lane count). One lane a cycle is enough wherever a group takes at least
+four cycles. Project takes ``Cexp / 4`` cycles a group (at least 4), and depthwise needs five reads
+of the parameter port a group. Expand takes ``Cin / 4`` cycles a group, so the serialized requantizer costs throughput only
+when Cin is 12 or less. Expand then spaces its groups four cycles apart. The sustained workload
+(Cin = 32) is not affected.
 
 Sequencing
 ~~~~~~~~~~
@@ -81,12 +126,30 @@ residual buffer.
 Lane count
 ~~~~~~~~~~
 
-Cycles per pixel scale as 4 / LANES.
+Cycles per pixel scale as 4 / LANES. The RTL accepts LANES = 4 only, because the memory word
+layouts are written for four lanes.
 
-LANES = 2 halves every array and doubles every loop (512, 192 and 512 cycles). Each weight word
-then serves two cycles. The sustained workload takes about 297 x 2 = 594 cycles a pixel, above the
-310 limit of the specification, and the smaller core is expected to fall below the 192 um width that
-the macro row needs (see Floorplan).
+The requirements estimate about 50,000 placed cells. The first synthesis (run r1) gave 118,468
+cells, mapped over all three threshold flavours. Run r2, on a later RTL mapped in LVT alone, gave
+82,594, and the scan netlist of run r5 has 79,389. LANES = 2 halves every array and doubles every
+loop (512, 192 and 512 cycles), and would come nearer the estimate. The figures below are estimates
+from a synthesis of the units one by one, with the arrays halved and everything else unchanged.
+
+=============================  ===============  ===============
+Unit                           LANES = 4        LANES = 2
+=============================  ===============  ===============
+``irb_depthwise``              about 18,000     about 9,000
+``irb_project``                about 11,400     about 5,700
+``irb_expand``                 about 9,300      about 4,650
+Three requantizers             about 15,900     about 15,900
+Rest of the block              unchanged        unchanged
+Whole block                    79,389 (run r5)  about 55,000 to 60,000
+=============================  ===============  ===============
+
+The cell counts of the three arrays exclude their requantizers, at about 5,300 cells each. At these
+sizes the core would still be about 219 to 224 um wide (an estimate), and the macro row would fit.
+But each weight word then serves two cycles, and the sustained workload would take about 297 x 2 =
+594 cycles a pixel against the limit of 310 in the specification. LANES therefore stays at 4.
 
 LANES = 8 doubles every array and halves every loop (128, 48 and 128 cycles). Expand and project
 would each need two weight words a cycle from one single-port macro, and the parameter port would
@@ -145,12 +208,28 @@ Project    bias and scale word for 8 output groups                           16
 Total      248 of 288 cycles                                                 86%
 =========  ================================================================  =====
 
-``irb_param_port`` gives expand first priority, then project, then depthwise, and each consumer
-prefetches one group ahead. Depthwise is therefore bound by the port rather than by its 96 multiply
-cycles. Its 160 reads in the 200 of 288 cycles that the others leave take about 160 / 0.69 = 230
-cycles, about 233 with group turnaround. That is below project's 256, and project does not wait
-for depthwise. Loads never write ``u_prm`` during a block, because a start is refused while a
-weight or parameter burst is open.
+``irb_param_port`` serves a load write first, then expand, then project, then depthwise. It reads
+ahead into a small queue for each consumer and item, and a consumer pops a word when it starts the
+group that uses it. A read is issued only while its queue has a free place, counting the words still
+in flight.
+
+=========================  =====  =====================================================
+Queue                      Words  Consumers
+=========================  =====  =====================================================
+Bias                       2      Expand, depthwise and project, one queue each
+Scale with bounds          3      Expand, depthwise and project, one queue each
+Depthwise taps (96 bits)   4      Depthwise
+=========================  =====  =====================================================
+
+A scale word stays in its queue until its group leaves the accumulator, while the bias word leaves
+at the group's first accumulation. The depths are the smallest with which the stride-2 block kept
+its speed in simulation. Shallower queues slowed it down.
+
+Depthwise is bound by the port rather than by its 96 multiply cycles. Its 160 reads in the 200 of
+288 cycles that the others leave take about 160 / 0.69 = 230 cycles, about 233 with group
+turnaround (an estimate). That is below project's 256, and project does not wait for depthwise. An
+RTL assertion checks this in the sustained workload (see Verification). Loads never write ``u_prm``
+during a block, because a start is refused while a weight or parameter burst is open.
 
 ``u_res`` sees 8 accesses a pixel, four 8-channel writes and four reads. A read wins and the write
 waits a cycle.
@@ -170,12 +249,14 @@ Expand, 64 rows x 18 columns x 256                                 294,912
 Last two project rows after expand ends, 2 x 16 x 256 plus drain   about 8,400
 Weight and parameter load, 256 + 256 + 240 = 752 words and three   about 760
 headers
-Total                                                              about 304,100
-Per output pixel                                                   297
+Total, estimate                                                    about 304,100
+Total, measured in the bench run ``workload``                      304,110
+Per output pixel, measured                                         297
 =================================================================  ==============
 
 The limit is 310 cycles a pixel. Expand is the bottleneck, so any stall that reaches it costs
-throughput directly. The figure is taken from the run with ``res_ready`` held high.
+throughput directly. The figure is taken from the bench run ``workload``, with ``res_ready`` held
+high, which prints ``FIGURE cycles_per_pixel 297``.
 
 Pipeline budgets
 ----------------
@@ -207,28 +288,69 @@ Logic and wire at library delay (740 / 1.05)                                   7
 
 The fixed part of a register-to-register path is therefore 149 ps. The path estimates below use
 gate delays from the same library at 40 ps slew and 2.9 fF (NAND2 28 ps, AOI21 32 ps, XOR2 40 ps,
-AO22 48 ps) and are to be replaced by placed timing. A macro read starts at the macro's derated
-output delay in place of the clock to QN, and its fixed part is 67 ps.
+AO22 48 ps, and about 85 ps for a carry-save level). A macro read starts at the macro's derated
+output delay in place of the clock to QN, and its fixed part is 67 ps. Every figure in this table
+is an estimate. The placed figures follow it.
 
 ========================  ========================================================  =========
 Path                      Contents                                                  Of 889 ps
 ========================  ========================================================  =========
-Accumulator loop          Register, initial-value select (48), 32-bit               about 465
+Accumulator loop          Register, 2:1 initial-value select (48), 32-bit           about 465
                           parallel-prefix add (propagate and generate, five
                           prefix levels and sum, about 250)
 Line-buffer read          Macro 218 + 10% = 240, bank rotation, group slice and     about 590
                           padding mask (16:1 select and AND, about 220), 50 of
                           wire
 Weight or parameter read  Macro 240, at most a 4:1 select (about 100), 50 of wire   about 460
-Requantizer stage 1       Partial products, six levels of carry-save reduction      about 685
-                          (about 510)
-Requantizer stage 2       48-bit carry-propagate add (about 300)                    about 465
-Requantizer stage 3       Arithmetic shift and clamp (about 400)                    about 570
+Requantizer stage 1       Partial products (28), four carry-save levels (about      about 570
+                          340), 50 of wire
+Requantizer stage 2       Three carry-save levels (about 255), 50 of wire           about 450
+Requantizer stages 3-5    16-bit add with carry in (about 200), 50 of wire          about 400
+Requantizer stage 6       48-bit shift by 0 to 31, five select levels (about        about 425
+                          225), 50 of wire
+Requantizer stages 7-9    Saturation, or an 8-bit compare and select (about 150),   about 350
+                          50 of wire
 ========================  ========================================================  =========
 
 The accumulator loop cannot take another register stage, because each of the twelve accumulators
 takes a fresh reduction result every cycle. Its remaining 420 ps are for wire, fan-out and the
 sizing that placement brings. If it misses, it gets SLVT cells before anything else.
+
+Placed timing
+~~~~~~~~~~~~~
+
+Run r5 took the RTL through detailed placement and timed it at SS with the derates above, 10% on
+the macros, ideal clocks and wires estimated from placement.
+
+==========================  ========  ========  ===========
+Stage (run r5)              WNS (ps)  TNS (ns)  Hold (ps)
+==========================  ========  ========  ===========
+Global placement, legal     -108.9    -0.48
+Resizer repair              +0.85     0.0
+Detailed placement          +2.5      0.0       +1.5
+==========================  ========  ========  ===========
+
+Only five register groups were within 40 ps of failing after detailed placement:
+
+=====================================================  ==========  =========
+Start and end registers (run r5)                       Slack (ps)  Endpoints
+=====================================================  ==========  =========
+``u_expand.first5`` to ``u_expand.acc``                2.5         6
+``ld_valid`` to ``u_load.ready_q``                     6.2
+``u_project.first5`` to ``u_project.acc``              7.7         3
+``u_regs.cfg`` to ``u_res.u_macro``                    26.1
+``u_depthwise.first_f`` to ``u_depthwise.acc``         34.1        2
+=====================================================  ==========  =========
+
+The accumulator select paths are the tightest. In run r5 the first-of-group flag of each array was
+still one register, which drove 9 loads and then an INVx8 with 20, and took 210 ps before the add
+started. The RTL now keeps 16 copies of the flag in each array (see Data path), which takes that
+fan-out out of the loop. No placed run has timed the copies yet. The worst line-buffer read in run r5
+(``u_lb2`` to ``u_depthwise.window_c``) arrives at 535 ps and has 279 ps of slack, below the 590 ps
+estimate above. No requantizer path is within 40 ps of failing.
+
+The clock tree, hold at FF, routed parasitics and IR drop remain. The margins at placement leave
+almost nothing for clock skew or routed parasitics on the accumulator loops.
 
 A line-buffer read carries its select and mask ahead of the read register, so that the multiplier
 stage starts from a register. Weight and parameter reads allow at most a 4:1 select ahead of theirs.
@@ -288,11 +410,29 @@ Clock            Period              Notes
 Both in shift    4 ns                ``scan_en`` held at 1
 ===============  ==================  =============================================================
 
-Every reset port goes through an ``irb_sync`` in its own domain, with three stages for
+Every reset port goes through a synchronizer in its own domain, with three stages for
 ``core_clk`` and two for ``apb_pclk``. Registers take the synchronized reset as a synchronous input,
 because the ASAP7 scan flops have no asynchronous reset. The clock must run during reset. A reset
 takes effect when its synchronizer output asserts, three ``core_clk`` edges after the pin falls.
 What this means at the ports is given in the Bonette-IRB interface, section Resets.
+
+The core reset synchronizer ``u_core_reset_sync`` is an ``irb_sync`` of two stages. Its third stage
+is built nine times, as kept flops in ``irb_top``, one for each unit:
+
+=====  =======================  =====  =======================
+Copy   Unit                     Copy   Unit
+=====  =======================  =====  =======================
+0      APB bridge, core half    5      Parameter port
+1      Register file            6      Expand
+2      Load unit                7      Depthwise
+3      Result FIFO              8      Project
+4      Sequencer
+=====  =======================  =====  =======================
+
+Each copy can then be placed near its unit, so no reset net spans the die. Every copy asserts on the same
+edge, three edges after the pin falls. ``ld_ready`` is gated by the load unit's copy and
+``res_valid`` by the result FIFO's, so the reset window at the stream ports is unchanged. RTL
+assertions check that neither stream moves while its copy is asserted.
 
 The registers live in the core domain. ``irb_apb_bridge`` carries each APB access to them with a
 four-phase request and acknowledge, and holds the address and data stable while the request is up.
@@ -308,8 +448,9 @@ core-side read-data register has no reset and changes only when a new request is
 reset therefore cannot turn a read that is being answered into zero data without an error.
 
 Each unit's pipeline has its own ``irb_clock_gate`` (ICGx1, test enable on ``scan_en``). Its enable
-is the unit's busy signal ORed with the domain's synchronized reset, which lets a synchronous reset
-reach the gated registers while the unit is idle.
+is the engine's running flag ORed with the unit's restart, which is its copy of the synchronized
+reset or the restart at the start, abort or end of a block. A synchronous reset therefore reaches the gated registers
+while the unit is idle.
 
 Scan
 ~~~~
@@ -327,31 +468,37 @@ Outline
 ~~~~~~~
 
 The core is a 1.4:1 rectangle with the long side south, sized at 54% utilization. Utilization counts
-standard cells, taps and macros over the core area. The cell and tap areas below are estimates until
-the first synthesis gives the scan netlist's figures. The rest of the table follows from its first
-three rows.
+standard cells, taps and macros over the core area, with the cells taken from the scan netlist
+(every flop swapped to its scan flop). The floorplan script measures these areas, sizes the core,
+inserts the taps and sizes it again with their area. The figures are those of run r5.
 
-============================  ================  ==================================================
-Quantity                      Value             Source
-============================  ================  ==================================================
-Standard cells                9,000 um2         Estimate, replaced by the first synthesis
-Taps                          200 um2           Estimate, replaced by the first synthesis
-Macros                        10,534 um2        LEF sizes, 7 x 16.72 x 84.0 + 16.72 x 42.0
-Total                         19,734 um2        Sum
-Core area                     36,544 um2        Total / 0.54
-Core width W                  226.2 um          sqrt(1.4 x core area)
-Core height H                 161.6 um          W / 1.4
-============================  ================  ==================================================
+============================  =====================  ==========================================
+Quantity                      Value                  Source
+============================  =====================  ==========================================
+Standard cells                11,401 um2             Scan netlist of run r5, 79,389 cells
+Taps                          136 um2                Run r5, 4,680 taps of 0.108 x 0.27 um
+Macros                        10,534 um2             LEF sizes, 7 x 16.72 x 84.0 + 16.72 x 42.0
+Total                         22,071 um2             Sum
+Core area at 54%              40,873 um2             Total / 0.54
+Core height H                 170.910 um             sqrt(area / 1.4) = 170.87, rounded to 633
+                                                     rows of 0.27 um
+Core width W                  239.274 um             1.4 x H, on the 0.054 um site grid
+Core                          40,894 um2             W x H
+Utilization at floorplan      53.97%                 Run r5
+Die                           243.594 x 175.230 um   Core and a margin of 2.16 um on every side
+============================  =====================  ==========================================
 
 Each fakeram_256x128 is 16.72 x 84.0 um (1,404.5 um2) and the fakeram_256x64 is 16.72 x 42.0 um
-(702.2 um2). The floorplan script rounds the outline to the placement grid. The outline is fixed at
-RTL freeze.
+(702.2 um2). The plan first estimated 9,000 um2 of cells and a core of about 226 x 162 um. The
+first synthesis (run r1, 15,275 um2 in its scan netlist) would have made it 259.686 x 185.490 um.
+The outline is fixed at RTL freeze.
 
 Macro row
 ~~~~~~~~~
 
 All eight macros stand in one row along the north edge, pins on their west side in R0 and on their
-east side in MY. They are placed in face-to-face pairs that share a pin channel, west to east:
+east side in MY. They are placed in face-to-face pairs that share a pin channel, west to east, and
+the floorplan script finds each by its instance name:
 
 =======  ====================  ====================  ======================================
 Channel  West of it (MY)       East of it (R0)       Logic below
@@ -362,58 +509,89 @@ Channel  West of it (MY)       East of it (R0)       Logic below
 4        ``u_wprj``            ``u_res``             Project, result FIFO
 =======  ====================  ====================  ======================================
 
-The macros together are 8 x 16.72 = 133.8 um wide, and about 1.1 um is left at each end of the row.
-Each channel is therefore (W - 133.8 - 2.2) / 4 wide, 22.5 um at the estimated width. A channel takes
-up to 534 signal pins on M4 (267 per macro). At 14 um the vertical layers give about 390 tracks on
-M3, 290 on M5 and 220 on M7, about 900 for 534 signals before power straps and hold buffers, and M5
-to M7 also cross the macros. With the channel minimum of 14 um, the row needs a core at least
-133.8 + 2.2 + 4 x 14 = 192 um wide. Below that (at LANES = 2, for example) the floorplan is reopened
-with two rows or an L.
+The macros together are 8 x 16.72 = 133.8 um wide. The row starts at the core's west edge and ends
+at its east edge, and the backs of neighbouring pairs touch. Each channel is therefore
+(W - 133.8) / 4 wide, 26.38 um in run r5. A channel takes up to 534 signal pins on M4 (267 per
+macro). At 14 um the vertical layers give about 390 tracks on M3, 290 on M5 and 220 on M7, about
+900 for 534 signals before power straps and hold buffers, and M5 to M7 also cross the macros. With
+the channel minimum of 14 um, the row needs a core at least 133.8 + 4 x 14 = 189.8 um wide. The
+floorplan script stops below that, and the floorplan is then reopened with two rows or an L.
+
+Each macro is surrounded by a 2 um halo without rows, covered by a placement blockage. Each channel
+also carries a blockage at 40% density during global placement, which keeps it mostly for routing
+and for the buffers that the macro pins need. The channel blockages are removed after global
+placement, because the legalizer does not finish with them in place (run r2).
 
 Logic band
 ~~~~~~~~~~
 
-The logic fills the band of H - 84 = 77.6 um below the macro row, less the macros' halo, in the same
+The logic fills the band of H - 84 = 86.9 um below the macro row, less the macros' halo, in the same
 west-to-east order. The load unit sits under channels 1 and 2, the result FIFO in the south-east
 corner and the APB bridge behind its pins on the west edge. The 42 um below ``u_res`` joins the band.
 
 Pins
 ~~~~
 
-Both streams sit on the south edge in the order of the Bonette-IRB interface, section Pin order on
-the south edge, the load stream in the western part and the result stream in the eastern part
-(196 pins). The west edge takes the remaining 119 pins, all below the macro row, from north to south:
+Both streams sit on the south edge on M5, in the order of the Bonette-IRB interface, section Pin
+order on the south edge. The load stream takes the western part from 2.0 um and the result stream
+the eastern part, ending 2.0 um from the east corner, both at a pitch of 1.152 um (196 pins, run
+r5). The west edge takes the remaining 119 pins on M4, all below the macro row, at a pitch of 0.672
+um, from north to south:
 
 =====  ===============================================================================
 Order  Pins
 =====  ===============================================================================
 1      ``core_clk``, at the top of the logic band
-2      ``core_rst_n``, ``apb_pclk``, ``apb_presetn``
-3      APB inputs, then ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
-4      ``irq``
-5      ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+2      ``core_rst_n``, ``scan_en``
+3      ``scan_in[i]``, ``scan_out[i]`` for the ``core_clk`` chains, ``i`` = 0 to 14
+4      ``apb_pclk``, ``apb_presetn``
+5      ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
+6      ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``irq``
+7      ``scan_in[15]``, ``scan_out[15]`` (the ``apb_pclk`` chain)
 =====  ===============================================================================
+
+Buses run from bit 0 downwards. The highest pin sits 3 um below the macro row, which is the macro
+halo and 1 um. In run r5 the macro row starts 89.0 um above the die's south edge and ``core_clk`` is
+at 86.0 um.
 
 Power grid
 ~~~~~~~~~~
 
-The standard-cell rows have M1 and M2 rails. An M5 and M6 mesh covers the core, and its M5 straps
-cross the macros and connect to their M4 supply pins. Vertical M7 straps carry VDD and VSS and are
-the block's power pins, at the pitch that the power-grid script sets and the LEF states. Nothing of
-the block is on M8 or M9. The M6 to M7 vias use a cut pitch of 0.34 um by 0.08 um, because the
-default via arrays break the deck's via spacing.
+=====  ===========================  ========  ========  ==========================================
+Layer  Shapes                       Width     Pitch     Connects
+=====  ===========================  ========  ========  ==========================================
+M1     Rails along the cell rows    0.018 um  0.54 um   Cell supply pins
+M2     Rails along the cell rows    0.018 um  0.54 um   M1, M5
+M5     Vertical straps              0.12 um   5.4 um    M2, M6, and the macros' M4 supply pins
+M6     Horizontal straps            0.288 um  5.4 um    M5, M7
+M7     Vertical straps, block pins  0.544 um  10.8 um   M6
+=====  ===========================  ========  ========  ==========================================
+
+On M5, M6 and M7 each pitch holds one VDD and one VSS strap. The M7 straps alternate VDD and VSS
+5.4 um apart, run the full height of the die and are the block's power pins. Their positions are
+stated in the LEF. Nothing of the block is on M8 or M9. The M6 to M7 vias use a cut pitch of 0.078
+um in both directions, because the default via arrays break the deck's via spacing. The power-grid
+script stops if any cell or macro supply pin is not reached.
 
 Clock tree
 ~~~~~~~~~~
 
-``core_clk`` enters on the west edge at the top of the logic band, just below the macro row. Its tree
-is built on M5 and above with wide buffers, and keeps insertion at or below 350 ps to every register
-and macro clock pin at SS. The macros' clock pins are left out of the tree build and hung on the
-register tree afterwards, so that the macros are not clocked ahead of their registers. The stream
-port registers follow the stream-latency rule. ``apb_pclk`` has a small tree of its own at the west
-edge.
+``core_clk`` enters on the west edge at the top of the logic band, just below the macro row. A
+buffer beside each clock pin drives the tree, which is built with SLVT BUFx12 and BUFx24 buffers and
+its wires on M4 to M7, so that insertion stays at or below 350 ps to every register and macro clock
+pin at SS. These clock buffers are a few hundred of the cells and count into the SLVT share.
 
-LVT is the default flavour and provides the flops and clock buffers. SLVT stays under 35% of cells.
+The macros' clock pins are left out of the tree build. They then get a branch of their own from the
+pin buffer, with a trunk buffer at the top of the logic band and one buffer at the top of each
+channel between the pair that faces it. Buffers at the head of that branch delay the macros until
+they meet the registers' mean arrival, so that the macros are not clocked ahead of their registers.
+The stream port registers follow the stream-latency rule. The clock-tree script delays their leaves
+through extra buffers towards 330 ps, above the 320 ps floor, because routing moves the figures.
+``apb_pclk`` has a small tree of its own at the west edge. No clock tree has a run record yet.
+
+LVT is the default flavour and provides the flops. Synthesis maps in LVT alone, and the resizer
+swaps a cell to SLVT only where timing needs it. SLVT stays under 35% of cells (1 SLVT cell in the
+placed design of run r5).
 
 IR drop
 -------
@@ -425,61 +603,83 @@ block's share is 12.6 mV per rail.
 The analysis runs at SS with the workload's activity and adds 2.0 mW for each 256x128 macro and
 1.0 mW for the 256x64, 15 mW (about 24 mA) for the eight. Current is fed at the crossings of the
 NPU's M8 straps with the block's M7 straps, at the M8 pitch and offset stated in the Bonette-IRB
-integration notes, section Power.
+integration notes, section Power. The analysis needs the routed design and has not been run yet.
 
 Verification
 ------------
 
 The specification and a bit-exact reference model come before the RTL. The self-checking testbench
 is written from the specification alone and checks every result beat against the model's vectors in
-``tests/cases``.
+``tests/cases``. It has twelve runs, named by their ``+test=`` arguments:
 
-=====================  ==========================================================================
-Bench run              What it covers
-=====================  ==========================================================================
-``workload``           The sustained workload with ``res_ready`` high. Prints
-                       ``FIGURE cycles_per_pixel N``, checks that project never waits for
-                       depthwise, and gives the activity for the power analysis.
-``workload_toggle``    The sustained workload with ``res_ready`` toggling
-``stride2``            Stride 2, at least eight rows
-``s1_nores``           Stride 1 without the residual, at least eight rows
-``smallest``           The smallest channel counts (4, 16 and 8)
-``stalls``             Random stalls on both streams
-``b2b``                Back-to-back blocks with the next weights queued early, a start between
-                       two weight bursts, and blocks of different row lengths
-``regs_errors``        Register access, malformed headers, refused starts, a start during a
-                       parameter burst, header errors while pending and running
-``core_reset``         A core reset alone in mid-traffic and swept through an APB read, the
-                       ``CTRL.LD_EN`` recovery, a reset between blocks with every unit idle, and
-                       an access in the first cycle after the reset ends
-``apb_reset``          An APB reset alone in mid-traffic, and an access in the first cycle after
-                       it ends
-=====================  ==========================================================================
+===========================  ======================================================================
+Bench run                    What it covers
+===========================  ======================================================================
+``workload``                 The sustained workload with ``res_ready`` high. Prints
+                             ``FIGURE cycles_per_pixel N`` and fails above 310.
+``workload_toggle``          The sustained workload with ``res_ready`` toggling
+``stride2``                  Stride 2 with all four paddings, 16 input rows, weights loaded before
+                             the start
+``s1_nores``                 Stride 1 without the residual, 10 input rows
+``smallest``                 The smallest channel counts, 4, 16 and 8 (cases ``smallest_a`` and
+                             ``smallest_b``, the latter at stride 2), a one-pixel block with the
+                             residual (``smallest_c``), and large expand sums (``bigacc``)
+``stalls +seed=3``           Random stalls on both streams
+``b2b``                      Back-to-back blocks with the next weights queued early, a start between
+                             two weight bursts, and blocks of different row lengths
+``regs_errors``              Register access, malformed headers, refused starts, a start during a
+                             parameter burst, header errors while pending and running
+``core_reset``               A core reset alone in mid-traffic and with results queued, a reset at
+                             the shortest length between blocks with every unit idle, resets swept
+                             through APB reads and writes, the ``CTRL.LD_EN`` recovery, and an
+                             access in the first APB cycle after the reset ends
+``apb_reset``                An APB reset alone in mid-traffic and inside accesses, and an access
+                             in the first cycle after it ends
+``ld_enable,header_errors``  ``CTRL.LD_EN`` set while a header stream flows, idle and with a block
+                             running, then malformed headers while a start is pending and while a
+                             block runs, in one run
+``stalls +seed=2``           Random stalls on both streams, a second seed
+===========================  ======================================================================
 
 Assertions in the RTL, checked in every bench run:
 
-- No line-buffer bank is read and written in the same cycle.
-- At most 5 cycles pass from the last write into a row slot to the first depthwise read of that row.
-- No stream beat moves inside a core reset window (the Bonette-IRB interface, section Resets).
+=====================  ==========================================================================
+Module                 Assertion
+=====================  ==========================================================================
+``irb_top``            No line-buffer bank is read and written in the same cycle.
+``irb_top``            At most 5 cycles pass from the last write into a row slot to the first
+                       depthwise read of that row.
+``irb_top``            In the sustained shape (Cin 32, Cexp 128, Cout 32) project waits for
+                       depthwise only on a pixel that depthwise could not start for lack of rows.
+``irb_top``            Neither stream moves while its unit's copy of the core reset is asserted,
+                       which is the reset window of the Bonette-IRB interface, section Resets.
+``irb_queue``          No push into a full queue and no pop from an empty one.
+``irb_requant``        A new group arrives only while the last lane of the previous one is fed.
+=====================  ==========================================================================
 
 The project's own scripts cover what sign-off does not measure:
 
-=================================  ================================================================
-Script                             Check
-=================================  ================================================================
-Scan shift simulation              A pattern shifted through each of the 16 chains on the netlist
-Reset simulation (Icarus)          No control output is unknown after reset, in four-state logic
-Insertion delay                    At most 350 ps to every register and macro clock pin at SS, and
-                                   the stream port registers at 320 to 350 ps
-Utilization                        54% at the floorplan
-SLVT share                         Under 35% of cells
-Floorplan and scan (CI)            Pin sides, macro orientations, channel widths, routing layers,
-                                   16 chains by domain, no chain ending on a synchronizer
-=================================  ================================================================
+==================================  ===============================================================
+Script                              Check
+==================================  ===============================================================
+``scripts/check_floorplan.tcl``     Utilization at the floorplan (54%, within 0.5%), outline, macro
+                                    names, order and orientations, channel widths, halos and
+                                    blockages, pin sides, order and layers, routing layers, placed
+                                    cells, and the 16 chains by domain with none ending on a
+                                    synchronizer. CI runs it after global placement.
+``scripts/fourstate.sh``            No control output is unknown after reset, in four-state logic
+                                    on the synthesized netlist (Icarus)
+``scripts/insertion_delay.tcl``     At most 350 ps to every register and macro clock pin at SS, and
+                                    the stream port registers at 320 to 350 ps, on the routed design
+``scripts/utilization.tcl``         Utilization of the final database between 50% and 70%
+``scripts/slvt_share.tcl``          SLVT under 35% of cells in the final database
+==================================  ===============================================================
+
+A scan shift simulation through all 16 chains on the netlist is planned and not yet written.
 
 ``signoff`` judges the rest: the bench on RTL and netlists with coverage and mutants, equivalence,
 clock-domain crossings, setup and hold in ``func`` and ``shift`` at SS and FF with extracted
 parasitics, the port budgets and skew at the port registers, slew, capacitance and fanout,
 placement, routing, the power grid, static IR drop, DRC and LVS. On every landing CI runs the lock,
-design and bench groups, the flow through global placement, ``signoff run --early`` on the placed
-database, and the floorplan and scan check.
+design, bench, coverage and mutant groups, the flow through global placement, ``signoff run
+--early`` on the placed database, and the floorplan and scan check.
