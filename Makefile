@@ -44,6 +44,7 @@ fourstate: synth
 	scripts/fourstate.sh $(FLOW_OUT)/synth.v
 
 -include flow/flow.mk
+-include flow/backend.mk
 
 clean:
 	rm -rf build/*

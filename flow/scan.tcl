@@ -217,6 +217,11 @@ proc connect_scan_out {name net} {
   }
   $bterm disconnect
   $bterm connect $net
+
+  # Rename a tie net that kept the port's name, or the netlist writer merges the two
+  if {$old ne "NULL" && [$old getName] eq $name} {
+    $old rename "[string map {[ _ ] _} $name]tie"
+  }
   if {$old ne "NULL"} { remove_dead_tie $old }
 }
 
