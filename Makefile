@@ -4,7 +4,7 @@ PYTHON ?= python3
 THREADS ?= 8
 export THREADS
 
-.PHONY: all cases check-cases model-check bench ci ci-function ci-flow fourstate clean
+.PHONY: all cases check-cases model-check bench ci ci-function ci-flow fourstate scan-shift ir-sources project-checks signoff clean
 SIGNOFF_JOBS ?= 8
 
 all: place
@@ -42,6 +42,23 @@ ci-flow:
 # four-state reset check of the synthesized netlist
 fourstate: synth
 	scripts/fourstate.sh $(FLOW_OUT)/synth.v
+
+# scan shift through every chain of the routed netlist
+scan-shift: $(FINAL_DIR)/irb_top.v
+	scripts/scan_shift.sh $(FINAL_DIR)/irb_top.v
+
+# IR-drop feed points where the NPU's M8 straps cross the block's M7 straps
+ir-sources: $(FINAL_DIR)/irb_top.odb
+	IR_ODB=$(FINAL_DIR)/irb_top.odb IR_OUT=signoff/irb.sources.toml $(OPENROAD) -no_init -exit scripts/ir_sources.tcl
+	git diff --exit-code signoff/irb.sources.toml
+
+# the project's own checks of the routed design
+project-checks: back-checks scan-shift fourstate
+
+# the whole flow to GDS, the project's checks and a full sign-off run
+signoff: gds views
+	$(MAKE) project-checks
+	signoff run signoff/irb.toml -D final=$(FINAL_DIR)
 
 -include flow/flow.mk
 -include flow/backend.mk

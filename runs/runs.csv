@@ -11,3 +11,4 @@ r5,global placement,-108.9,-0.5,,0.0996,,79389,11401.2,40894.3,r5_one_round_abc.
 r5,resize,0.85,0.0,,,,,,40894.3,r5_one_round_abc.rst
 r5,detailed placement,2.5,0.0,1.5,,,77507,11557,40894.3,r5_one_round_abc.rst
 ci6,global placement (CI),,,,0.0992,,79287,11399.0,40894.3,r3_ci_faults.rst
+r6,detailed placement,12.1,0.0,3.9,,,77289,11399.0,40894.3,r6_pipelined_rtl.rst

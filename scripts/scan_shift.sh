@@ -35,7 +35,7 @@ for flavour in $flavours; do
 done | awk '!seen[$0]++ || !/^module/' > $out/icg.v
 
 # give the physical-only cells (taps, fill, decap) empty models
-grep -oE '^\s*(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]*' "$netlist" | sort -u | awk '{print "module " $1 "(); endmodule"}' > $out/physical.v
+{ grep -oE '^\s*(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]*' "$netlist" || true; } | sort -u | awk '{print "module " $1 "(); endmodule"}' > $out/physical.v
 
 # build and run
 echo "scan_shift: compiling"

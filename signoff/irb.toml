@@ -1,12 +1,15 @@
 # Bonette-IRB sign-off configuration
-include = "signoff/irb.limits.toml"
+include = ["signoff/irb.limits.toml", "signoff/irb.sources.toml"]
 design = "design.json"
 patience = 4
 
+[vars]
+final = "build/irb/final"
+
 [files]
 synth = "build/flow/main/synth.v"
-odb = "build/irb/final/irb_top.odb"
-gds = "build/irb/final/irb_top.gds"
+odb = "$final/irb_top.odb"
+gds = "$final/irb_top.gds"
 
 # modes, functional first
 [[mode]]
@@ -43,3 +46,46 @@ reason = "expand asks for parameter words only while a block runs, and parameter
 module = "irb_top"
 text = ["else if (row_latency != 3'd7)"]
 reason = "the latency counter saturates only after the five-cycle row assertion has already failed"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "asynchronous reset pins; core_rst_n enters u_core_reset_sync and u_apb.u_core_pin_sync, apb_presetn only u_apb.u_apb_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "apb_presetn"]
+modes = ["shift"]
+reason = "in scan shift every flop takes its scan input, so the reset pins reach no flop that shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request"]
+reason = "four-phase request from the APB side, two stages in u_apb.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.acknowledge"]
+reason = "four-phase acknowledge from the core side, two stages in u_apb.u_acknowledge_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_irq"]
+reason = "registered interrupt level, two stages in u_apb.u_irq_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.stage"]
+reason = "the core's synchronized reset returned to the APB side, two stages in u_apb.u_core_reset_back_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.held_addr", "u_apb.held_write", "u_apb.held_wdata"]
+reason = "loaded when the request rises and held while it is up; the core copies them only after u_apb.u_request_sync has seen the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.read_data", "u_apb.read_error"]
+reason = "written before the acknowledge rises and unchanged until the next request; the APB side samples them only after u_apb.u_acknowledge_sync has seen the acknowledge"

@@ -1,0 +1,69 @@
+# Implementation flow: clock tree, routing, GDS and hand-off views
+BACK_RUN ?= back
+BACK_OUT := build/flow/$(BACK_RUN)
+FINAL_DIR := build/irb/final
+VIEWS_DIR := build/irb/views
+PLACED_ODB ?= $(FLOW_OUT)/6_place_detail.odb
+KLAYOUT ?= klayout
+BACK_ENV = FLOW_OUT=$(BACK_OUT) THREADS=$(THREADS) PLACED_ODB=$(PLACED_ODB) FINAL_DIR=$(FINAL_DIR)
+BACK_COMMON = flow/settings.tcl flow/common.tcl flow/corners.tcl constraints/func.sdc
+OPENROAD_RUN = $(OPENROAD) -no_init -exit -threads $(THREADS)
+
+.PHONY: cts route detail-route gds views check-insertion check-utilization check-slvt back-checks FORCE
+FORCE:
+
+cts: $(BACK_OUT)/7_cts.odb
+route: $(FINAL_DIR)/irb_top.odb
+gds: $(FINAL_DIR)/irb_top.gds
+views: $(VIEWS_DIR)/irb_top_ss.lib $(VIEWS_DIR)/irb_top_ff.lib $(VIEWS_DIR)/irb_top.gds
+back-checks: check-insertion check-utilization check-slvt
+
+# Each stage waits on a stamp that holds the checksums of its inputs. The stamp is rewritten only when
+# they change, so a file that is touched or rebuilt with the same content starts nothing.
+define content_stamp
+$(BACK_OUT)/$(1).sha: $(2) FORCE
+	@mkdir -p $(BACK_OUT)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# Clock tree and timing repair at both corners
+$(eval $(call content_stamp,cts,$(PLACED_ODB) flow/cts.tcl $(BACK_COMMON)))
+$(BACK_OUT)/7_cts.odb: $(BACK_OUT)/cts.sha
+	$(BACK_ENV) $(OPENROAD_RUN) -log $(BACK_OUT)/cts.log flow/cts.tcl
+
+# Global and detailed routing, fill and the final database
+$(eval $(call content_stamp,route,$(BACK_OUT)/7_cts.odb flow/route.tcl $(BACK_COMMON)))
+$(FINAL_DIR)/irb_top.odb: $(BACK_OUT)/route.sha
+	$(BACK_ENV) $(OPENROAD_RUN) -log $(BACK_OUT)/route.log flow/route.tcl
+$(FINAL_DIR)/irb_top.def $(FINAL_DIR)/irb_top.v: $(FINAL_DIR)/irb_top.odb
+
+# Detailed routing again from the saved global route
+detail-route:
+	ROUTE_FROM=grt $(BACK_ENV) $(OPENROAD_RUN) -log $(BACK_OUT)/detail_route.log flow/route.tcl
+
+# GDS with the cell layouts merged
+$(eval $(call content_stamp,gds,$(FINAL_DIR)/irb_top.def flow/gds.py))
+$(FINAL_DIR)/irb_top.gds: $(BACK_OUT)/gds.sha
+	rm -f $@
+	set -o pipefail; $(KLAYOUT) -zz -rd def_file=$(FINAL_DIR)/irb_top.def -rd gds_file=$@ -r flow/gds.py 2>&1 | tee $(BACK_OUT)/gds.log
+	test -s $@
+
+# Hand-off views: abstract, parasitics and netlist first, then one session for each Liberty corner
+$(eval $(call content_stamp,views,$(FINAL_DIR)/irb_top.odb $(FINAL_DIR)/irb_top.v flow/views.tcl constraints/shift.sdc $(BACK_COMMON)))
+$(VIEWS_DIR)/irb_top.lef: $(BACK_OUT)/views.sha
+	VIEW=abstract $(BACK_ENV) $(OPENROAD_RUN) -log $(BACK_OUT)/views_abstract.log flow/views.tcl
+$(VIEWS_DIR)/irb_top.spef $(VIEWS_DIR)/irb_top.v: $(VIEWS_DIR)/irb_top.lef
+$(VIEWS_DIR)/irb_top_%.lib: $(VIEWS_DIR)/irb_top.lef
+	VIEW=$* $(BACK_ENV) $(OPENROAD_RUN) -log $(BACK_OUT)/views_$*.log flow/views.tcl
+$(VIEWS_DIR)/irb_top.gds: $(FINAL_DIR)/irb_top.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# Project checks on the final database
+check-insertion: $(FINAL_DIR)/irb_top.odb
+	INSERTION_ODB=$< INSERTION_REPORT=$(BACK_OUT)/insertion_delay.rpt $(OPENROAD_RUN) -log $(BACK_OUT)/check_insertion.log scripts/insertion_delay.tcl
+check-utilization: $(FINAL_DIR)/irb_top.odb
+	UTILIZATION_ODB=$< $(OPENROAD) -no_init -exit -log $(BACK_OUT)/check_utilization.log scripts/utilization.tcl
+check-slvt: $(FINAL_DIR)/irb_top.odb
+	SLVT_ODB=$< $(OPENROAD) -no_init -exit -log $(BACK_OUT)/check_slvt.log scripts/slvt_share.tcl

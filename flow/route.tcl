@@ -1,0 +1,90 @@
+# Routing
+source flow/common.tcl
+source flow/corners.tcl
+set corners {ss ff}
+set ::clock_tree_built 1
+set final_dir [expr {[info exists ::env(FINAL_DIR)] ? $::env(FINAL_DIR) : "build/irb/final"}]
+file mkdir $final_dir
+
+# Restart from the saved global route when asked
+set resume [expr {[info exists ::env(ROUTE_FROM)] ? $::env(ROUTE_FROM) : "cts"}]
+if {$resume eq "grt"} {
+  open_corners $out_dir/8_global_route.odb $corners
+} else {
+  open_corners $out_dir/7_cts.odb $corners
+  require_constrained route
+
+  # Route globally, signals on M2 to M7 and the clock on its own layers
+  pin_access
+  file delete -force $out_dir/congestion.rpt
+  global_route -congestion_iterations 50 -congestion_report_file $out_dir/congestion.rpt -allow_congestion -verbose
+  if {[file exists $out_dir/congestion.rpt] && [file size $out_dir/congestion.rpt] > 0} {
+    save_stage 8_global_route_congested
+    error "route: global routing left overflow, see $out_dir/congestion.rpt"
+  }
+  estimate_parasitics -global_routing
+  report_corners global_route $corners
+
+  # Repair on global-route parasitics, then legalize and route the changed nets again
+  set hold_margin_ps 10
+  repair_design
+  repair_timing -setup -repair_tns 100 -max_passes 2000
+  repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20
+  global_route -start_incremental
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $out_dir/congestion_repaired.rpt
+  estimate_parasitics -global_routing
+  report_corners global_route_repaired $corners
+  global_connect
+  require_supplies global_route
+  write_guides $out_dir/8_global_route.guide
+  save_stage 8_global_route
+}
+
+# Stop on an antenna rule that the layout breaks; the platform has no diode cell
+set antenna_rules 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer hasDefaultAntennaRule]} { incr antenna_rules }
+}
+puts "route: $antenna_rules layers carry antenna rules"
+
+# Route in detail on the guides, within the layers set for global routing
+detailed_route -output_drc $out_dir/route_drc.rpt -output_maze $out_dir/maze.log -drc_report_iter_step 5 -verbose 1
+if {$antenna_rules} {
+  set antenna_violations [check_antennas -report_file $out_dir/antenna.rpt]
+  if {$antenna_violations} { error "route: $antenna_violations nets break antenna rules" }
+}
+save_stage 9_detail_route
+
+# Fill every row and keep the taps
+set primary [lindex $vt_flavours 0]
+filler_placement [list FILLER_ASAP7_75t_$primary FILLERxp5_ASAP7_75t_$primary]
+check_placement -verbose
+global_connect
+require_supplies route
+
+# Write the final database, its DEF and the netlist without fill and taps
+write_db $final_dir/irb_top.odb
+write_def $final_dir/irb_top.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} { lappend physical [$master getName] }
+  }
+}
+write_verilog -remove_cells $physical $final_dir/irb_top.v
+puts "route: wrote $final_dir/irb_top.odb, .def and .v"
+
+# Report timing on extracted parasitics; the final database is written first, since extraction drops the router's patches
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/9_route.spef
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/9_route.spef
+}
+report_corners route $corners
+set report $out_dir/route_timing.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $report
+report_design_area
