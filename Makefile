@@ -58,7 +58,7 @@ project-checks: back-checks scan-shift fourstate
 # the whole flow to GDS, the project's checks and a full sign-off run
 signoff: gds views
 	$(MAKE) project-checks
-	signoff run signoff/irb.toml -D final=$(FINAL_DIR)
+	signoff run signoff/irb.toml -D flow=$(FLOW_OUT) -D final=$(FINAL_DIR)
 
 -include flow/flow.mk
 -include flow/backend.mk

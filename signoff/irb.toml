@@ -4,10 +4,11 @@ design = "design.json"
 patience = 4
 
 [vars]
+flow = "build/flow/main"
 final = "build/irb/final"
 
 [files]
-synth = "build/flow/main/synth.v"
+synth = "$flow/synth.v"
 odb = "$final/irb_top.odb"
 gds = "$final/irb_top.gds"
 
@@ -55,12 +56,6 @@ modes = ["func"]
 reason = "asynchronous reset pins; core_rst_n enters u_core_reset_sync and u_apb.u_core_pin_sync, apb_presetn only u_apb.u_apb_reset_sync"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "apb_presetn"]
-modes = ["shift"]
-reason = "in scan shift every flop takes its scan input, so the reset pins reach no flop that shifts"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.request"]
 reason = "four-phase request from the APB side, two stages in u_apb.u_request_sync"
@@ -77,8 +72,8 @@ reason = "registered interrupt level, two stages in u_apb.u_irq_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset_sync.stage"]
-reason = "the core's synchronized reset returned to the APB side, two stages in u_apb.u_core_reset_back_sync"
+from = ["unit_rst[0]"]
+reason = "the bridge's copy of the core's synchronized reset, returned to the APB side through two stages in u_apb.u_core_reset_back_sync"
 
 [[crossing]]
 scheme = "qualified"
@@ -89,3 +84,14 @@ reason = "loaded when the request rises and held while it is up; the core copies
 scheme = "qualified"
 from = ["u_apb.read_data", "u_apb.read_error"]
 reason = "written before the acknowledge rises and unchanged until the next request; the APB side samples them only after u_apb.u_acknowledge_sync has seen the acknowledge"
+
+# netlist structure
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word-addressed, so the byte-address bits are ignored, and no register has a writable field at these data bits"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[6]", "apb_prdata[7]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[31]"]
+reason = "no register has a readable field at these bits, and the ID value has zeros there, so they always read as zero"
