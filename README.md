@@ -13,14 +13,15 @@ The picture shows run r6 after detailed placement (drawn by `flow/picture.py`): 
 along the north edge in face-to-face pairs, the logic band below them, the streams' pins on the
 south edge and APB, clocks, resets and scan on the west edge.
 
-**Status: not signed off.** The design is taken through placement with setup and hold met at SS,
-and through the clock tree and global routing. The first full sign-off run is still to come; until
-then every check that needs the routed layout is open.
+**Status: not signed off.** The design is taken through placement, the clock tree and global
+routing with setup and hold met at SS and FF (runs r6 and b6). Detailed routing of run b6 had not
+finished when these results were committed, so there is no routed database, GDS or full sign-off
+run yet, and every check that needs the routed layout is open.
 
 ## Targets and results
 
-Figures are from commit `25d2674` or earlier commits with the same RTL (`ebf171e`), and each
-names the run that made it. Runs are recorded in `runs/`.
+Figures come from the RTL of commit `ebf171e`, which later commits leave unchanged, and each names
+the run that made it. Runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -40,17 +41,23 @@ names the run that made it. Runs are recorded in `runs/`.
 | Global routing overflow | none | 0 | b6 |
 | Static IR drop | 2% for the block | not yet analysed | |
 | DRC, LVS, antennas | clean | not yet run | |
+| Sign-off checks run so far | | structure, crossings, equiv, gatesim, placement, macros and grid pass on the clock-tree database | b6 |
 
 ## What is closed and what is open
 
 Closed: the specification, reference model and cases; the RTL at full size; the testbench with
 all twelve runs, coverage and mutants; the constraints by mode; the flow through detailed placement
-with setup and hold met at SS; the CI flow and its floorplan and scan check; the scan shift and
-four-state checks on placed and synthesized netlists.
+with setup and hold met at SS; 16 scan chains stitched by placement; the clock tree with the macros
+on the register tree and the stream registers balanced; global routing without overflow; the CI
+flow and its floorplan and scan check; the scan shift and four-state checks on placed and
+synthesized netlists, each seen to fail on a bad input.
 
-Open: detailed routing, GDS and the hand-off views of the routed design; the first full
-`signoff run`; static IR drop; the insertion-delay check on extracted parasitics; RTL freeze and the
-outline in the limits. LANES stays at 4 although 2 would come nearer the 50,000-cell estimate,
+Open: detailed routing (the first pass of run b6 ended with 1,975 violations, and the router's
+repair passes were still running), GDS and the hand-off views; the first full `signoff run`, with
+`runs/signoff.csv` and the pending list it gives; static IR drop at the M8 crossing points; the
+insertion-delay check on extracted parasitics; RTL freeze and the outline in the limits. Two
+mutants survive (a constant in `irb_seq` that no legal configuration reaches, and an extra residual
+read in `irb_project` that changes only timing); both are within the bars and still want a test. LANES stays at 4 although 2 would come nearer the 50,000-cell estimate,
 because 2 lanes would take about 594 cycles per pixel against the 310 limit (see the plan,
 section Lane count).
 
