@@ -56,8 +56,8 @@ Open: detailed routing (the first pass of run b6 ended with 1,975 violations, an
 repair passes were still running), GDS and the hand-off views; the first full `signoff run`, with
 `runs/signoff.csv` and the pending list it gives; static IR drop at the M8 crossing points; the
 insertion-delay check on extracted parasitics; RTL freeze and the outline in the limits. Two
-mutants survive (a constant in `irb_seq` that no legal configuration reaches, and an extra residual
-read in `irb_project` that changes only timing); both are within the bars and still want a test. LANES stays at 4 although 2 would come nearer the 50,000-cell estimate,
+mutants survive (a constant in `irb_seq` that no legal configuration reaches, by reasoning, and an extra residual
+read in `irb_project` that no run detects); both are within the bars and still want a test. LANES stays at 4 although 2 would come nearer the 50,000-cell estimate,
 because 2 lanes would take about 594 cycles per pixel against the 310 limit (see the plan,
 section Lane count).
 
