@@ -15,5 +15,6 @@ r6,detailed placement,12.1,0.0,3.9,,,77289,11399.0,40894.3,r6_pipelined_rtl.rst
 b1,clock tree,-0.4,-0.001,9.8,,,85793,12157.5,40894.3,b1_clock_tree.rst
 b2,global route,-5.5,-0.008,7.2,0,,86441,12211.8,40894.3,b2_route.rst
 b3,clock tree,0.7,0.0,9.8,,,82232,11882.9,40894.3,b3_insertion_calibration.rst
-b6,clock tree,4.9,0.0,13.0,,,,,40894.3,b6_clock_tree_and_global_route.rst
-b6,global route,1.5,0.0,8.5,0,,,,40894.3,b6_clock_tree_and_global_route.rst
+b6,clock tree,4.9,0.0,13.0,,,,,40894.3,b6_clock_tree_and_routing.rst
+b6,global route,1.5,0.0,8.5,0,,,,40894.3,b6_clock_tree_and_routing.rst
+b6,detailed route,13.2,0.0,-15.2,0,0,,,40894.3,b6_clock_tree_and_routing.rst

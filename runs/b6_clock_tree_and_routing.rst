@@ -1,5 +1,5 @@
-Run b6: clock tree and global routing of run r6
-===============================================
+Run b6: clock tree and routing of run r6
+=======================================
 
 Run b6 takes run r6's placed database through flow/cts.tcl and the global-routing half of
 flow/route.tcl. The macros' clock pins are held off the tree builder and hung on the register tree
@@ -41,6 +41,27 @@ Global routing, signals on M2 to M7::
     Total          5108837        940837           18.42%             0 /  0 /  0
     [INFO GRT-0018] Total wirelength: 684614 um
 
-Not checked in this record: detailed routing, extracted parasitics, the insertion-delay check on
-them, and the sign-off checks. On the clock-tree database signoff's structure, crossings, equiv,
+Detailed routing
+----------------
+
+The detailed router took about 85 minutes on 8 threads and at its peak 32 GB. Its first pass left
+20,888 violations, the next 1,975, and the repair passes ended with none::
+
+    [INFO DRT-0199]   Number of violations = 1975.
+    [INFO DRT-0195] Start 6th stubborn tiles iteration.
+    [INFO DRT-0199]   Number of violations = 0.
+
+Filling first stopped with ``[ERROR DPL-0050] No fillers found for RVTN``, because the resizer had
+placed 550 RVT cells and only LVT fillers were offered. flow/route.tcl now offers the fillers of
+every flavour, and the fill, final database and extraction were run again from the saved
+detailed route. On extracted parasitics::
+
+    route: ss setup WNS 13.2 ps TNS 0.0 ps, hold WNS -13.3 ps TNS -26.9 ps
+    route: ff setup WNS 206.7 ps TNS 0.0 ps, hold WNS -15.2 ps TNS -35.3 ps
+
+The hold misses are on APB inputs into the bridge's held address, data and write flag, whose
+clock arrives late after the tree. They are for an ECO on the routed database.
+
+Not checked in this record: the insertion-delay check on extracted parasitics and the full sign-off
+run. On the clock-tree database signoff's structure, crossings, equiv,
 gatesim, placement, macros and grid checks passed (runs with ``-D final=`` pointing at it).
