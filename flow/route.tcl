@@ -6,9 +6,11 @@ set ::clock_tree_built 1
 set final_dir [expr {[info exists ::env(FINAL_DIR)] ? $::env(FINAL_DIR) : "build/irb/final"}]
 file mkdir $final_dir
 
-# Restart from the saved global route when asked
+# Restart from the saved global or detailed route when asked
 set resume [expr {[info exists ::env(ROUTE_FROM)] ? $::env(ROUTE_FROM) : "cts"}]
-if {$resume eq "grt"} {
+if {$resume eq "detail"} {
+  open_corners $out_dir/9_detail_route.odb $corners
+} elseif {$resume eq "grt"} {
   open_corners $out_dir/8_global_route.odb $corners
 } else {
   open_corners $out_dir/7_cts.odb $corners
@@ -42,24 +44,29 @@ if {$resume eq "grt"} {
   save_stage 8_global_route
 }
 
-# Stop on an antenna rule that the layout breaks; the platform has no diode cell
-set antenna_rules 0
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer hasDefaultAntennaRule]} { incr antenna_rules }
-}
-puts "route: $antenna_rules layers carry antenna rules"
+if {$resume ne "detail"} {
+  # Stop on an antenna rule that the layout breaks; the platform has no diode cell
+  set antenna_rules 0
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer hasDefaultAntennaRule]} { incr antenna_rules }
+  }
+  puts "route: $antenna_rules layers carry antenna rules"
 
-# Route in detail on the guides, within the layers set for global routing
-detailed_route -output_drc $out_dir/route_drc.rpt -output_maze $out_dir/maze.log -drc_report_iter_step 5 -verbose 1
-if {$antenna_rules} {
-  set antenna_violations [check_antennas -report_file $out_dir/antenna.rpt]
-  if {$antenna_violations} { error "route: $antenna_violations nets break antenna rules" }
+  # Route in detail on the guides, within the layers set for global routing
+  detailed_route -output_drc $out_dir/route_drc.rpt -output_maze $out_dir/maze.log -drc_report_iter_step 5 -verbose 1
+  if {$antenna_rules} {
+    set antenna_violations [check_antennas -report_file $out_dir/antenna.rpt]
+    if {$antenna_violations} { error "route: $antenna_violations nets break antenna rules" }
+  }
+  save_stage 9_detail_route
 }
-save_stage 9_detail_route
 
-# Fill every row and keep the taps
-set primary [lindex $vt_flavours 0]
-filler_placement [list FILLER_ASAP7_75t_$primary FILLERxp5_ASAP7_75t_$primary]
+# Fill every row and keep the taps, with fillers of each flavour since each implant needs its own
+set fillers {}
+foreach flavour $vt_flavours {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 require_supplies route
