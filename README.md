@@ -13,10 +13,10 @@ The picture shows run r6 after detailed placement (drawn by `flow/picture.py`): 
 along the north edge in face-to-face pairs, the logic band below them, the streams' pins on the
 south edge and APB, clocks, resets and scan on the west edge.
 
-**Status: not signed off.** The design is taken through placement, the clock tree and global
-routing with setup and hold met at SS and FF (runs r6 and b6). Detailed routing of run b6 had not
-finished when these results were committed, so there is no routed database, GDS or full sign-off
-run yet, and every check that needs the routed layout is open.
+**Status: not signed off.** Run b6 takes the design through placement, the clock tree and detailed
+routing with no router violations. On extracted parasitics setup is met at SS (+13.2 ps) and hold
+misses by 15.2 ps at FF on a few APB input paths, which are left for an ECO. The first full
+sign-off run on this database had not finished when these results were committed.
 
 ## Targets and results
 
@@ -30,8 +30,8 @@ the run that made it. Runs are recorded in `runs/`.
 | Bench | every run passes, bit-exact | 12 of 12 runs pass | `make bench`, CI |
 | Coverage | 90% of lines and branches | 100% and 100% | CI (`signoff --only coverage`) |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | CI (`signoff --only mutants`) |
-| Core clock at SS, setup | 889 ps, slack at least 0 | +12.1 ps placed (ideal clock), +4.9 ps after the tree, +1.5 ps after global routing | r6, b6 |
-| Hold at SS and FF | slack at least 0 | SS +15.2 ps, FF +8.5 ps after global routing | b6 |
+| Core clock at SS, setup | 889 ps, slack at least 0 | +12.1 ps placed (ideal clock), +1.5 ps after global routing, +13.2 ps routed and extracted | r6, b6 |
+| Hold at SS and FF | slack at least 0 | routed and extracted: SS -13.3 ps, FF -15.2 ps (TNS -35.3 ps, APB inputs) | b6 |
 | Core clock insertion at SS | at most 350 ps | 270.8 to 350.4 ps to registers, 309 to 317 ps to macros (placement parasitics) | b6 |
 | Stream port registers | 320 to 350 ps (stream-latency rule) | 324.5 to 350.4 ps, mean 338.0 ps | b6 |
 | Cells | about 50,000 (estimate), at most 100,000 | 79,295 synthesized, 77,289 placed | r6 |
@@ -39,6 +39,7 @@ the run that made it. Runs are recorded in `runs/`.
 | Outline | 1.4:1, long side south | core 239.274 x 170.910 um, die 243.594 x 175.230 um | r6 |
 | SLVT share | at most 35% of cells | 0% (LVT 76,739, RVT 550) | r6 |
 | Global routing overflow | none | 0 | b6 |
+| Detailed routing | no violations | 0 after the router's repair passes | b6 |
 | Static IR drop | 2% for the block | not yet analysed | |
 | DRC, LVS, antennas | clean | not yet run | |
 | Sign-off checks run so far | | structure, crossings, equiv, gatesim, placement, macros and grid pass on the clock-tree database | b6 |
@@ -50,11 +51,10 @@ all twelve runs, coverage and mutants; the constraints by mode; the flow through
 with setup and hold met at SS; 16 scan chains stitched by placement; the clock tree with the macros
 on the register tree and the stream registers balanced; global routing without overflow; the CI
 flow and its floorplan and scan check; the scan shift and four-state checks on placed and
-synthesized netlists, each seen to fail on a bad input.
+synthesized netlists, each seen to fail on a bad input; detailed routing without violations.
 
-Open: detailed routing (the first pass of run b6 ended with 1,975 violations, and the router's
-repair passes were still running), GDS and the hand-off views; the first full `signoff run`, with
-`runs/signoff.csv` and the pending list it gives; static IR drop at the M8 crossing points; the
+Open: the hold ECO on the routed database; GDS and the hand-off views from `make gds views`; the
+first full `signoff run`, with `runs/signoff.csv` and the pending list it gives; static IR drop at the M8 crossing points; the
 insertion-delay check on extracted parasitics; RTL freeze and the outline in the limits. Two
 mutants survive (a constant in `irb_seq` that no legal configuration reaches, by reasoning, and an extra residual
 read in `irb_project` that no run detects); both are within the bars and still want a test. LANES stays at 4 although 2 would come nearer the 50,000-cell estimate,
