@@ -57,7 +57,8 @@ Registers, min / mean / max    281 / 310 / 346         292 / 326 / 369
 Stream port registers          324 to 347              335 to 361
 =============================  ======================  ======================
 
-The routed clock is about 15 ps slower than the M5 estimate, so both the 350 ps limit and the
-stream window were missed. The clock-tree script now aims the stream window 15 ps low, upsizes the
-clock gates to ICGx4 and the latest leaf buffers to BUFx24 (run b3).
+On global-route parasitics the clock reads about 15 ps slower than the M5 estimate, and both the
+350 ps limit and the stream window seemed missed. Extraction of the routed run b6 later showed the
+clock 20 ps faster than the M5 estimate instead, so global-route parasitics are no guide to the
+routed insertion here.
 

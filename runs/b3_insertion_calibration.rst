@@ -35,5 +35,8 @@ than that spread plus the error of the estimate, so balancing on the estimate ca
 tree itself ends at 354 ps on global routes, 4 ps over the limit, at leaves of ``u_expand`` and
 ``u_depthwise`` under their clock gates.
 
-Next step: balance the stream loads after global routing, on its parasitics, with an incremental
-global route for the new buffers, and take the tree's latest leaves down by a level.
+Extraction of the routed run b6 then showed that the routed clock arrives about 20 ps earlier than
+the M5 estimate, not later, so the 15 ps correction of this run went the wrong way. The script now
+aims the window 20 ps high (``routing_offset`` of -20 ps) and keeps the clock-gate and leaf
+upsizing. Since the offset varies by 10 ps between leaves, a robust fix balances the stream loads on
+extracted parasitics after routing.
