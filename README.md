@@ -31,7 +31,8 @@ the run that made it. Runs are recorded in `runs/`.
 | Coverage | 90% of lines and branches | 100% and 100% | CI (`signoff --only coverage`) |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | CI (`signoff --only mutants`) |
 | Core clock at SS, setup | 889 ps, slack at least 0 | +12.1 ps placed (ideal clock), +1.5 ps after global routing, +13.2 ps routed and extracted | r6, b6 |
-| Hold at SS and FF | slack at least 0 | routed and extracted: SS -13.3 ps, FF -15.2 ps (TNS -35.3 ps, APB inputs) | b6 |
+| Hold at SS and FF | slack at least 0 | routed and extracted: SS -13.3 ps, FF -15.2 ps (flow); sign-off: worst -13.0 ps at FF, 3 of 25,774 endpoints | b6, s1 |
+| Slew | Liberty's limit | 5 pins over, worst 400 ps against 320 ps | s1 |
 | Core clock insertion at SS | at most 350 ps | 270.8 to 350.4 ps to registers, 309 to 317 ps to macros (placement parasitics) | b6 |
 | Stream port registers | 320 to 350 ps (stream-latency rule) | 324.5 to 350.4 ps, mean 338.0 ps | b6 |
 | Cells | about 50,000 (estimate), at most 100,000 | 79,295 synthesized, 77,289 placed | r6 |
@@ -42,7 +43,7 @@ the run that made it. Runs are recorded in `runs/`.
 | Detailed routing | no violations | 0 after the router's repair passes | b6 |
 | Static IR drop | 2% for the block | not yet analysed | |
 | DRC, LVS, antennas | clean | not yet run | |
-| Sign-off checks run so far | | structure, crossings, equiv, gatesim, placement, macros and grid pass on the clock-tree database | b6 |
+| Sign-off checks run so far | | on the routed database: lock, size, structure, design, crossings, equiv, coverage, grid, lvs, bench, placement, parasitics and corners pass; electrical and slack fail as above; the rest had not finished | s1 |
 
 ## What is closed and what is open
 
