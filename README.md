@@ -42,7 +42,7 @@ the run that made it. Runs are recorded in `runs/`.
 | Global routing overflow | none | 0 | b6 |
 | Detailed routing | no violations | 0 after the router's repair passes | b6 |
 | Static IR drop | 2% for the block | not yet analysed | |
-| DRC, LVS, antennas | clean | not yet run | |
+| DRC, LVS, antennas | clean | LVS passes; DRC had not finished; the kit has no antenna rules | s1 |
 | Sign-off checks run so far | | on the routed database: lock, size, structure, design, crossings, equiv, coverage, grid, lvs, bench, placement, parasitics and corners pass; electrical and slack fail as above; the rest had not finished | s1 |
 
 ## What is closed and what is open
