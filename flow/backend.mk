@@ -5,7 +5,7 @@ FINAL_DIR := build/irb/final
 VIEWS_DIR := build/irb/views
 PLACED_ODB ?= $(FLOW_OUT)/6_place_detail.odb
 KLAYOUT ?= klayout
-BACK_ENV = FLOW_OUT=$(BACK_OUT) THREADS=$(THREADS) PLACED_ODB=$(PLACED_ODB) FINAL_DIR=$(FINAL_DIR)
+BACK_ENV = FLOW_OUT=$(BACK_OUT) THREADS=$(THREADS) PLACED_ODB=$(PLACED_ODB) FINAL_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR)
 BACK_COMMON = flow/settings.tcl flow/common.tcl flow/corners.tcl constraints/func.sdc
 OPENROAD_RUN = $(OPENROAD) -no_init -exit -threads $(THREADS)
 

@@ -2,8 +2,8 @@
 # VIEW=abstract writes the LEF, netlist, SPEF and SDC copies; VIEW=ss or VIEW=ff writes that corner's Liberty.
 source flow/common.tcl
 source flow/corners.tcl
-set final_dir build/irb/final
-set views_dir build/irb/views
+set final_dir [expr {[info exists ::env(FINAL_DIR)] ? $::env(FINAL_DIR) : "build/irb/final"}]
+set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/irb/views"}]
 file mkdir $views_dir
 set view $::env(VIEW)
 

@@ -59,8 +59,10 @@ detailed route. On extracted parasitics::
     route: ss setup WNS 13.2 ps TNS 0.0 ps, hold WNS -13.3 ps TNS -26.9 ps
     route: ff setup WNS 206.7 ps TNS 0.0 ps, hold WNS -15.2 ps TNS -35.3 ps
 
-The hold misses are on APB inputs into the bridge's held address, data and write flag, whose
-clock arrives late after the tree. They are for an ECO on the routed database.
+The hold misses are on ``ld_data`` into ``u_load.write_data`` at FF (six paths, registers clocked
+about 50 ps after the mean arrival that the input budget counts from) and on ``scan_in[4]`` and
+``scan_in[5]`` into the first flops of their chains at SS. They are for an ECO on the routed
+database.
 
 Not checked in this record: the insertion-delay check on extracted parasitics and the full sign-off
 run. On the clock-tree database signoff's structure, crossings, equiv,

@@ -60,7 +60,15 @@ vias.
 Views were written into ``build/irb/b6views``: the LEF in 80 s, each Liberty in its own session in
 about 2 minutes.
 
+Sign-off's layout checks on the final database all passed (``--only placement,macros,grid,routing``,
+45 minutes on 4 cores)::
+
+    PASS  placement    4 of 4 items passed, 106 s
+    PASS  grid         7 of 7 items passed, 182 s
+    PASS  macros       11 of 11 items passed, 844 s
+    PASS  routing      6 of 6 items passed, 1176 s
+
 Unchecked
 ---------
 
-DRC and LVS of the GDS and full timing sign-off were not run here.
+DRC and LVS of the GDS, antennas, IR drop and timing sign-off were not run here.

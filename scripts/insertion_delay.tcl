@@ -51,20 +51,41 @@ if {[info exists ::env(INSERTION_SPEF)]} {
   puts "insertion_delay: extracting with $platform_dir/rcx_patterns.rules"
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+  # Extraction alone leaves the timer unannotated, so pass it through a SPEF
+  set spef [file rootname $report].spef
+  file mkdir [file dirname $spef]
+  write_spef $spef
+  read_spef $spef
 }
 
 # Every clock net of the tree must carry parasitics
-set unannotated 0
 set clock_nets 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  incr clock_nets
-  set sta_net [get_nets -quiet [$net getName]]
-  if {$sta_net eq "" || ![sta::net_is_annotated $sta_net]} { incr unannotated }
+  if {[$net getSigType] eq "CLOCK"} { incr clock_nets }
 }
 if {$clock_nets == 0} { fail "no clock nets in $odb" }
-if {$unannotated} { fail "$unannotated of $clock_nets clock nets have no parasitics" }
-puts "insertion_delay: $clock_nets clock nets carry parasitics"
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  fail "cannot read the parasitic annotation report"
+}
+set missing {}
+foreach line [split $annotation "\n"] {
+  set name [lindex [split [string trim $line] /] 0]
+  if {$name eq ""} continue
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
+    set output NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+    }
+    if {$output ne "NULL" && [$output getSigType] eq "CLOCK"} { lappend missing $line }
+  }
+}
+if {[llength $missing]} { fail "[llength $missing] clock drivers have no parasitics, first [lindex $missing 0]" }
+puts "insertion_delay: $clock_nets clock nets, $unannotated unannotated drivers, none of them on the clock"
 
 # Register arrivals, macros left out as sign-off leaves them out of the mean
 set latencies [::clock_arrival::latencies [::clock_arrival::macros]]

@@ -15,7 +15,7 @@ south edge and APB, clocks, resets and scan on the west edge.
 
 **Status: not signed off.** Run b6 takes the design through placement, the clock tree and detailed
 routing with no router violations. On extracted parasitics setup is met at SS (+13.2 ps) and hold
-misses by 15.2 ps at FF on a few APB input paths, which are left for an ECO. The first full
+misses by 15.2 ps at FF on a few `ld_data` and `scan_in` input paths, which are left for an ECO. The first full
 sign-off run on this database had not finished when these results were committed.
 
 ## Targets and results
@@ -31,7 +31,7 @@ the run that made it. Runs are recorded in `runs/`.
 | Coverage | 90% of lines and branches | 100% and 100% | CI (`signoff --only coverage`) |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | CI (`signoff --only mutants`) |
 | Core clock at SS, setup | 889 ps, slack at least 0 | +12.1 ps placed (ideal clock), +1.5 ps after global routing, +13.2 ps routed and extracted | r6, b6 |
-| Hold at SS and FF | slack at least 0 | routed and extracted: SS -13.3 ps, FF -15.2 ps (flow); sign-off: worst -13.0 ps at FF, 3 of 25,774 endpoints | b6, s1 |
+| Hold at SS and FF | slack at least 0 | routed and extracted: SS -13.3 ps, FF -15.2 ps (flow, on `ld_data` and `scan_in` inputs); sign-off: worst -13.0 ps at FF, 3 of 25,774 endpoints | b6, s1 |
 | Slew | Liberty's limit | 5 pins over, worst 400 ps against 320 ps | s1 |
 | Core clock insertion at SS | at most 350 ps | 270.8 to 350.4 ps to registers, 309 to 317 ps to macros (placement parasitics) | b6 |
 | Stream port registers | 320 to 350 ps (stream-latency rule) | 324.5 to 350.4 ps, mean 338.0 ps | b6 |
