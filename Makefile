@@ -55,10 +55,11 @@ ir-sources: $(FINAL_DIR)/irb_top.odb
 # the project's own checks of the routed design
 project-checks: back-checks scan-shift fourstate
 
-# the whole flow to GDS, the project's checks and a full sign-off run
-signoff: gds views
-	$(MAKE) project-checks
-	signoff run signoff/irb.toml -D flow=$(FLOW_OUT) -D final=$(FINAL_DIR)
+# The project's checks and the sign-off run both run, and either failing fails the target
+signoff: gds views ir-sources
+	status=0; $(MAKE) -k project-checks || status=1; \
+	signoff run signoff/irb.toml -D flow=$(FLOW_OUT) -D final=$(FINAL_DIR) || status=1; \
+	exit $$status
 
 -include flow/flow.mk
 -include flow/backend.mk

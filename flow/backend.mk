@@ -9,11 +9,13 @@ BACK_ENV = FLOW_OUT=$(BACK_OUT) THREADS=$(THREADS) PLACED_ODB=$(PLACED_ODB) FINA
 BACK_COMMON = flow/settings.tcl flow/common.tcl flow/corners.tcl constraints/func.sdc
 OPENROAD_RUN = $(OPENROAD) -no_init -exit -threads $(THREADS)
 
-.PHONY: cts route detail-route gds views check-insertion check-utilization check-slvt back-checks FORCE
+.PHONY: cts route eco trim detail-route gds views check-insertion check-utilization check-slvt back-checks FORCE
 FORCE:
 
 cts: $(BACK_OUT)/7_cts.odb
-route: $(FINAL_DIR)/irb_top.odb
+route: $(BACK_OUT)/10_route.odb
+eco: $(BACK_OUT)/11_eco.odb
+trim: $(FINAL_DIR)/irb_top.odb
 gds: $(FINAL_DIR)/irb_top.gds
 views: $(VIEWS_DIR)/irb_top_ss.lib $(VIEWS_DIR)/irb_top_ff.lib $(VIEWS_DIR)/irb_top.gds
 back-checks: check-insertion check-utilization check-slvt
@@ -32,11 +34,23 @@ $(eval $(call content_stamp,cts,$(PLACED_ODB) flow/cts.tcl $(BACK_COMMON)))
 $(BACK_OUT)/7_cts.odb: $(BACK_OUT)/cts.sha
 	$(BACK_ENV) $(OPENROAD_RUN) -log $(BACK_OUT)/cts.log flow/cts.tcl
 
-# Global and detailed routing, fill and the final database
-$(eval $(call content_stamp,route,$(BACK_OUT)/7_cts.odb flow/route.tcl $(BACK_COMMON)))
-$(FINAL_DIR)/irb_top.odb: $(BACK_OUT)/route.sha
+# Global and detailed routing and fill
+$(eval $(call content_stamp,route,$(BACK_OUT)/7_cts.odb flow/route.tcl flow/extract.tcl $(BACK_COMMON)))
+$(BACK_OUT)/10_route.odb: $(BACK_OUT)/route.sha
 	$(BACK_ENV) $(OPENROAD_RUN) -log $(BACK_OUT)/route.log flow/route.tcl
-$(FINAL_DIR)/irb_top.def $(FINAL_DIR)/irb_top.v: $(FINAL_DIR)/irb_top.odb
+$(BACK_OUT)/10_route.spef: $(BACK_OUT)/10_route.odb
+
+# Clock slew, stream clock delay, port buffers, slew and hold repair on extracted parasitics
+$(eval $(call content_stamp,eco,$(BACK_OUT)/10_route.odb $(BACK_OUT)/10_route.spef flow/eco.tcl flow/stream.tcl flow/extract.tcl $(BACK_COMMON)))
+$(BACK_OUT)/11_eco.odb: $(BACK_OUT)/eco.sha
+	$(BACK_ENV) $(OPENROAD_RUN) -log $(BACK_OUT)/eco.log flow/eco.tcl
+$(BACK_OUT)/11_eco.spef: $(BACK_OUT)/11_eco.odb
+
+# Stream clock trim by flavour, and the final database
+$(eval $(call content_stamp,trim,$(BACK_OUT)/11_eco.odb $(BACK_OUT)/11_eco.spef flow/trim.tcl flow/stream.tcl flow/extract.tcl $(BACK_COMMON)))
+$(FINAL_DIR)/irb_top.odb: $(BACK_OUT)/trim.sha
+	$(BACK_ENV) $(OPENROAD_RUN) -log $(BACK_OUT)/trim.log flow/trim.tcl
+$(FINAL_DIR)/irb_top.def $(FINAL_DIR)/irb_top.v $(BACK_OUT)/final.spef: $(FINAL_DIR)/irb_top.odb
 
 # Detailed routing again from the saved global route
 detail-route:
@@ -50,7 +64,7 @@ $(FINAL_DIR)/irb_top.gds: $(BACK_OUT)/gds.sha
 	test -s $@
 
 # Hand-off views: abstract, parasitics and netlist first, then one session for each Liberty corner
-$(eval $(call content_stamp,views,$(FINAL_DIR)/irb_top.odb $(FINAL_DIR)/irb_top.v flow/views.tcl constraints/shift.sdc $(BACK_COMMON)))
+$(eval $(call content_stamp,views,$(FINAL_DIR)/irb_top.odb $(FINAL_DIR)/irb_top.v $(BACK_OUT)/final.spef flow/views.tcl constraints/shift.sdc $(BACK_COMMON)))
 $(VIEWS_DIR)/irb_top.lef: $(BACK_OUT)/views.sha
 	VIEW=abstract $(BACK_ENV) $(OPENROAD_RUN) -log $(BACK_OUT)/views_abstract.log flow/views.tcl
 $(VIEWS_DIR)/irb_top.spef $(VIEWS_DIR)/irb_top.v: $(VIEWS_DIR)/irb_top.lef

@@ -12,6 +12,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
   set name [$master getName]
+  if {[regexp {^(FILLER|DECAP)} $name]} continue
   if {[$master isBlock]} {
     set kind macro
   } elseif {[string match TAPCELL* $name]} {

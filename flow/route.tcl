@@ -1,10 +1,9 @@
 # Routing
 source flow/common.tcl
 source flow/corners.tcl
+source flow/extract.tcl
 set corners {ss ff}
 set ::clock_tree_built 1
-set final_dir [expr {[info exists ::env(FINAL_DIR)] ? $::env(FINAL_DIR) : "build/irb/final"}]
-file mkdir $final_dir
 
 # Restart from the saved global or detailed route when asked
 set resume [expr {[info exists ::env(ROUTE_FROM)] ? $::env(ROUTE_FROM) : "cts"}]
@@ -71,24 +70,13 @@ check_placement -verbose
 global_connect
 require_supplies route
 
-# Write the final database, its DEF and the netlist without fill and taps
-write_db $final_dir/irb_top.odb
-write_def $final_dir/irb_top.def
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} { lappend physical [$master getName] }
-  }
-}
-write_verilog -remove_cells $physical $final_dir/irb_top.v
-puts "route: wrote $final_dir/irb_top.odb, .def and .v"
+# Write the routed and filled database; the ECO stage makes the final one from it
+save_stage 10_route
 
-# Report timing on extracted parasitics; the final database is written first, since extraction drops the router's patches
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/9_route.spef
+# Report timing on extracted parasitics
+extract_routed 10_route
 foreach corner $corners {
-  read_spef -corner $corner $out_dir/9_route.spef
+  read_spef -corner $corner $out_dir/10_route.spef
 }
 report_corners route $corners
 set report $out_dir/route_timing.rpt

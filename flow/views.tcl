@@ -14,12 +14,8 @@ if {$view eq "abstract"} {
   # Obstruct every layer that the block uses, leaving the pins open
   write_abstract_lef -bloat_occupied_layers $views_dir/irb_top.lef
 
-  # Extract the routed block with the platform's rules
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $views_dir/irb_top.spef
-
-  # Copy the netlist and the constraints of both modes
+  # Copy the final extraction, the netlist and the constraints of both modes
+  file copy -force $out_dir/final.spef $views_dir/irb_top.spef
   file copy -force $final_dir/irb_top.v $views_dir/irb_top.v
   file copy -force constraints/func.sdc $views_dir/irb_top_func.sdc
   file copy -force constraints/shift.sdc $views_dir/irb_top_shift.sdc

@@ -1,0 +1,211 @@
+# Routed-database ECO
+source flow/common.tcl
+source flow/corners.tcl
+source flow/extract.tcl
+source flow/stream.tcl
+set corners {ss ff}
+set ::clock_tree_built 1
+open_corners $out_dir/10_route.odb $corners
+require_constrained eco
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Time on the routed stage's extracted parasitics
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/10_route.spef
+}
+report_corners eco_start $corners
+
+# Note where every cell stands and its size, to find what the change moves; a flavour swap keeps both
+remove_fillers
+proc footprint {inst} {
+  set master [$inst getMaster]
+  return [list [$master getWidth] [$master getHeight] {*}[$inst getLocation] [$inst getOrient]]
+}
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [footprint $inst]
+}
+global_route -start_incremental
+
+# Drive register clock pins with a slow edge from a buffer beside them. Sign-off allows 60 ps at TT; SS is held
+# to 55 ps here, since the slow edges come from long wires, which are alike at every corner.
+proc centroid {pins} {
+  global dbu
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] px py
+    set x [expr {$x + double($px) / $dbu / [llength $pins]}]
+    set y [expr {$y + double($py) / $dbu / [llength $pins]}]
+  }
+  return [list $x $y]
+}
+set stream_pins [stream_clock_pins]
+set tree_buffer BUFx12_ASAP7_75t_SL
+set clock_slew_ps 55.0
+set groups {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == CLK"] {
+  if {$pin ni $stream_pins && [get_property $pin slew_max] > $clock_slew_ps} {
+    dict lappend groups [get_full_name [$pin net]] $pin
+  }
+}
+dict for {net pins} $groups {
+  insert_buffer -net $net -load_pins $pins -buffer_cell $tree_buffer -location [centroid $pins] -buffer_name clock_slew_eco
+  puts [format "eco: %s, %d register clock pins over %.0f ps, one buffer" $net [llength $pins] $clock_slew_ps]
+}
+
+# Trim the stream delay buffers of the tree by flavour, exactly on these parasitics
+stream_summary eco_start $stream_pins
+trim_stream_buffers eco $stream_pins
+stream_summary eco_trimmed $stream_pins
+
+# Give the stream registers that share a leaf with other registers, and come early or with a slow edge, a delay
+# buffer of their own, in LVT so that the trim after routing can move it either way
+set stream_buffer BUFx12_ASAP7_75t_L
+set groups {}
+foreach pin $stream_pins {
+  set driver [[lindex [get_pins -of_objects [$pin net] -filter "direction == output"] 0] instance]
+  if {[string match stream_clock* [get_full_name $driver]]} continue
+  if {[arrival $pin ss] < $stream_floor_ps || [get_property $pin slew_max] > $clock_slew_ps} {
+    dict lappend groups [get_full_name [$pin net]] $pin
+  }
+}
+dict for {net pins} $groups {
+  set times [lmap pin $pins { arrival $pin ss }]
+  insert_buffer -net $net -load_pins $pins -buffer_cell $stream_buffer -location [centroid $pins] -buffer_name stream_clock_eco
+  puts [format "eco: %s, %d stream registers at %.1f to %.1f ps, one delay buffer" $net [llength $pins] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+# Buffer every scan port that stitching joined straight to a flop
+set port_buffer BUFx2_ASAP7_75t_L
+set port_master [[ord::get_db] findMaster $port_buffer]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set logic {}
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { lappend logic $iterm }
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    if {![llength $logic]} continue
+    set loads [lmap iterm $logic { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+    lassign [$bterm getFirstPinLocation] ok px py
+    insert_buffer -net [$net getName] -load_pins $loads -buffer_cell $port_buffer \
+      -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] -buffer_name port_buffer_eco
+  } else {
+    # An output that shares its flop's net gets a buffer of its own; insert_buffer takes no port as a load
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [[[$iterm getInst] getMaster] getName] }
+    }
+    if {[string match BUF* $driver]} continue
+    set name port_buffer_eco_[string map {[ _ ] {}} [$bterm getName]]
+    set buffer [odb::dbInst_create $block $port_master $name]
+    set port_net [odb::dbNet_create $block ${name}_net]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    lassign [$bterm getFirstPinLocation] ok px py
+    $buffer setLocation $px $py
+    $buffer setPlacementStatus PLACED
+  }
+  incr buffered
+  puts "eco: buffered [$bterm getName]"
+}
+puts "eco: $buffered scan ports buffered"
+
+# Repair slew and capacitance, then setup and hold at both corners
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 500
+set hold_margin_ps 10
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 5
+report_corners eco_repaired $corners
+
+# Legalize only what the change added or resized, then route the nets that changed. New cells keep a site
+# clear of their neighbours: one that abutted a flop took its D pin's last access point (DRT-1231).
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [footprint $inst]} {
+    dict set changed $name 1
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+set_placement_padding -instances [get_cells [dict keys $changed]] -left 1 -right 1
+detailed_placement
+set_placement_padding -instances [get_cells [dict keys $changed]] -left 0 -right 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] ne [footprint $inst]} {
+    dict set changed $name 1
+  }
+}
+check_placement -verbose
+
+# Route again the nets of every cell within 2 um of a changed one, in its row and the rows beside it, so that
+# their pins get fresh access. Pins of untouched flops near new cells lost every access point otherwise
+# (DRT-1231 on u_project.init_bias[72] D and u_param.u_depth_bias.entry[0][123] SE).
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set reach [expr {2 * $dbu}]
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  dict lappend rows [[$inst getBBox] yMin] $inst
+}
+set touched $changed
+foreach name [dict keys $changed] {
+  set box [[$block findInst $name] getBBox]
+  set low [expr {[$box xMin] - $reach}]
+  set high [expr {[$box xMax] + $reach}]
+  foreach row_y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
+    if {![dict exists $rows $row_y]} continue
+    foreach other [dict get $rows $row_y] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] >= $low && [$other_box xMin] <= $high} { dict set touched [$other getName] 1 }
+    }
+  }
+}
+foreach name {{u_project.init_bias\[72\]$_DFFE_PP_} {u_param.u_depth_bias.entry\[0\]\[123\]$_DFFE_PP_}} {
+  if {[$block findInst $name] eq "NULL"} { error "eco: no cell $name" }
+  dict set touched $name 1
+}
+puts "eco: [expr {[dict size $touched] - [dict size $changed]}] neighbouring cells"
+set nets {}
+foreach name [dict keys $touched] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[string match port_buffer_eco* [[$bterm getNet] getName]]} { dict set nets [[$bterm getNet] getName] [$bterm getNet] }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: [dict size $changed] cells added, resized or moved, [dict size $nets] nets to route again"
+global_route -end_incremental -congestion_report_file $out_dir/congestion_eco.rpt
+detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1
+
+# Fill, connect the supplies, save the stage and extract it
+set fillers {}
+foreach flavour $vt_flavours {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+require_supplies eco
+save_stage 11_eco
+extract_routed 11_eco
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/11_eco.spef
+}
+report_corners eco $corners
+stream_summary eco $stream_pins
