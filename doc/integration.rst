@@ -11,9 +11,8 @@ in the Bonette-IRB plan.
 Hand-off views
 --------------
 
-``make views`` (rules in ``flow/backend.mk``) builds the hand-off views from the routed database
-and writes them to ``build/irb/views/``. The routed run has not completed yet, so none of these
-views exists today. The scripts that write them are in place.
+``make views`` (rules in ``flow/backend.mk``) builds the hand-off views from the final database,
+after the routed ECO, and writes them to ``build/irb/views/``. They are built, not committed.
 
 ================  ======================  ==================================================
 View              File                    Contents
@@ -29,7 +28,8 @@ SDC               ``irb_top_func.sdc``,   Constraints of the ``func`` and ``shif
 ================  ======================  ==================================================
 
 The LEF is an abstract of the routed block, with every layer that the block uses obstructed apart
-from the pins. The SPEF is extracted with the kit's rules, and the netlist and both SDC files are
+from the pins. The SPEF is the final extraction with the kit's rules and the cut resistances that
+sign-off uses, and the netlist and both SDC files are
 copies of the final netlist and of the block's own constraints. Each Liberty view is written in a
 session that has only its own corner loaded, and from constraints without a driving cell on the
 clock ports. Its clock-to-output and setup and hold arcs therefore include the block's own clock
@@ -38,14 +38,14 @@ insertion at that corner.
 Placement
 ---------
 
-The block is a 1.4:1 rectangle with its long side south. Its outline is fixed at RTL freeze, and
-the figures below are those of run r5.
+The block is a 1.4:1 rectangle with its long side south. The RTL is frozen and so is this outline,
+sized at 54% utilization from the scan netlist of the frozen RTL (run r6).
 
 =========================  ======================
-Figure (run r5)            Value
+Figure (run r6)            Value
 =========================  ======================
-Die                        243.594 x 175.230 um
-Core                       239.274 x 170.910 um
+Die                        243.594 x 175.230 um (42,685.0 um2)
+Core                       239.274 x 170.910 um (40,894.3 um2)
 Core margin                2.16 um on every side
 Utilization at floorplan   53.97%
 =========================  ======================

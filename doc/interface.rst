@@ -116,8 +116,9 @@ output pixels   ``out_cols * out_rows``
 
 Division rounds down. Padded input position ``(pr, pc)`` is input row ``pr - pad_top`` and column
 ``pc - pad_left``, and is zero when that lies outside the real input. Input rows or columns that no
-window reaches (the last one at stride 2 when ``R`` or ``V`` is even) are loaded and expanded as
-usual and then dropped.
+window reaches (the last one at stride 2 when ``R`` or ``V`` is even) must still be sent. The load
+unit accepts an unreached row's beats and drops them without expanding them, and an unreached column
+is expanded as usual and then dropped.
 
 The sustained workload is ``Cin = 32``, ``Cexp = 128``, ``Cout = 32``, stride 1, residual on,
 ``in_cols = 18`` with both halo columns, ``in_rows = 64``, ``pad_top`` and ``pad_bottom`` set: 64 rows

@@ -398,6 +398,10 @@ crossbar's capture edge, and the NPU's wire from the pin adds to that hold margi
 then gives up at most 50 ps of its margin. The project's insertion-delay script checks the rule
 after the clock tree is built.
 
+Sign-off also holds every register on a port path to within 5% of the period (44.4 ps) of the mean
+register arrival, at every corner. The routed tree's mean is 291.6 ps at SS (run b6), so the stream
+registers must in practice lie between 320 and 336 ps at SS. The ECO aims them at 322 to 334 ps.
+
 Clocks, resets and crossings
 ----------------------------
 
@@ -586,8 +590,28 @@ pin buffer, with a trunk buffer at the top of the logic band and one buffer at t
 channel between the pair that faces it. Buffers at the head of that branch delay the macros until
 they meet the registers' mean arrival, so that the macros are not clocked ahead of their registers.
 The stream port registers follow the stream-latency rule. The clock-tree script delays their leaves
-through extra buffers towards 330 ps, above the 320 ps floor, because routing moves the figures.
-``apb_pclk`` has a small tree of its own at the west edge. No clock tree has a run record yet.
+through extra buffers towards 330 ps, above the 320 ps floor. Extracted arrivals come out about
+20 ps earlier than the placement estimate that the tree is balanced on (run b6), so the window is
+met on the routed design by the ECO below. ``apb_pclk`` has a small tree of its own at the west
+edge.
+
+ECO on the routed design
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three stages follow detailed routing, each timed on extracted parasitics rather than estimates:
+
+#. ``flow/eco.tcl`` gives a register clock pin whose edge is slower than 55 ps at SS a buffer beside
+   it (sign-off allows 60 ps at TT, and these slow edges come from long wires, which are alike at
+   every corner). It then swaps the flavour of each stream delay buffer to bring its registers into
+   the stream window, gives the early stream registers that share a leaf with other registers a
+   delay buffer of their own, buffers the scan ports that stitching joined straight to a flop, and
+   repairs slew, setup and hold (10 ps of hold margin). Only new and resized cells are legalized,
+   and only the nets they touch are routed again.
+#. The routed result is extracted again.
+#. ``flow/trim.tcl`` swaps the flavour of stream delay buffers once more on that extraction. A
+   flavour swap keeps the footprint and the wires, so the timing it sees is the routed timing. A
+   BUFx12 that drives a stream leaf gains about 5 ps from SLVT to LVT and 14 ps from SLVT to RVT. A
+   swap that would make hold worse than it was is refused.
 
 LVT is the default flavour and provides the flops. Synthesis maps in LVT alone, and the resizer
 swaps a cell to SLVT only where timing needs it. SLVT stays under 35% of cells (1 SLVT cell in the
@@ -675,7 +699,8 @@ Script                              Check
 ``scripts/slvt_share.tcl``          SLVT under 35% of cells in the final database
 ==================================  ===============================================================
 
-A scan shift simulation through all 16 chains on the netlist is planned and not yet written.
+``scripts/scan_shift.sh`` shifts a pattern through all 16 chains of a netlist in Icarus and
+compares what comes out of each ``scan_out`` pin.
 
 ``signoff`` judges the rest: the bench on RTL and netlists with coverage and mutants, equivalence,
 clock-domain crossings, setup and hold in ``func`` and ``shift`` at SS and FF with extracted

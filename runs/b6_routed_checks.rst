@@ -40,8 +40,9 @@ Macros                   8       282.7 / 286.6 / 291.3
 Every sink is within 350 ps, but 164 of the 448 stream port registers lie under 320 ps, so the check
 fails. Extracted arrivals are about 20 ps earlier than the M5 estimate that the clock-tree script
 balanced with (stream registers 325 to 350 ps estimated), and about 35 ps earlier than the
-global-route estimate of runs b2 and b3. Run b3 had therefore aimed the window the wrong way. The
-clock-tree script now aims it 20 ps high on the estimate.
+global-route estimate of runs b2 and b3. Run b3 had therefore aimed the window the wrong way.
+Aiming the clock-tree script 20 ps high on the estimate was considered and set aside. The ECO after
+routing moves the stream registers on extracted parasitics instead (run e1).
 
 =============================  =============================
 Check                          Result
