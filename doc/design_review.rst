@@ -6,11 +6,12 @@ below comes with a case that fails and the fix that is now in the Bonette-IRB pl
 Bonette-IRB interface. Rows DR-1 to DR-13 are from the first reading and R2-1 to R2-6 from a second
 reading of the corrected plan. Bench runs are named as the testbench names them (``+test=NAME``).
 
-The status is that of commit 0cfe62c. All twelve bench runs pass on its RTL, with every RTL
-assertion enabled, 100% of lines and branches covered, 28 of 30 mutants caught and 20 of 20
-control mutants caught. Two coverage exclusions carry their reasons in the sign-off configuration.
-Floorplan figures are those of run r5, and the floorplan check passed on the same outline in CI run
-ci6. No clock tree, routing or IR-drop run has a record yet.
+The status of the RTL rows is that of commit 0cfe62c, and the layout rows give their run. All
+twelve bench runs pass on its RTL, with every RTL assertion enabled, 100% of lines and branches
+covered, 28 of 30 mutants caught and 20 of 20 control mutants caught. Two coverage exclusions carry
+their reasons in the sign-off configuration. Floorplan figures are those of runs r5 and r6, and the
+floorplan check passed on the same outline in CI run ci6. Clock tree, routing and IR drop are from
+run b6 and its sign-off runs s1 and s2.
 
 .. list-table::
    :header-rows: 1
@@ -47,8 +48,8 @@ ci6. No clock tree, routing or IR-drop run has a record yet.
      - The block keeps 2% and the NPU grid 1%. The Bonette-IRB integration notes state the split
        and the M8 strap pitch that the analysis assumes.
      - ``signoff`` IR check with sources at the M8 crossings
-     - Open. The IR split is not yet analysed, because static IR drop needs the routed
-       design.
+     - Passed. 5.25 mV (0.83%) worst static drop on the routed design with sources at the
+       M8 crossings (runs s1 and s2), against the block's 2%.
    * - DR-4
      - minor
      - A line-buffer read needs the bank rotation, group slice and padding mask (a 16:1 select and an
@@ -172,9 +173,10 @@ ci6. No clock tree, routing or IR-drop run has a record yet.
      - The stream-latency rule: stream port registers at 320 to 350 ps of insertion at SS, checked
        after the clock tree is built.
      - ``scripts/insertion_delay.tcl`` on the routed design
-     - The clock tree balances the 448 stream port registers to 324.5 to 350.4 ps at SS on
-       placement parasitics (run b6). The check on extracted parasitics of a routed design is
-       still to run.
+     - Open. On extracted parasitics of the routed design 164 of the 448 stream registers lie
+       at 300.7 to 320 ps (run b6). Sign-off's port skew (5% of the period around the mean
+       register arrival) also caps them at about 336 ps, so the window is 320 to 336 ps. The
+       ECO that moves them there (run e1) has not yet produced a routed database.
    * - R2-6
      - serious
      - A core reset during an APB read could reset the core-side read-data register and return zero

@@ -58,5 +58,25 @@ Attempt  Nets routed again                               After pass 1    Stop
 =======  ==============================================  ==============  ===========================
 
 Both pins had an access point on the routed database before the change. The fourth attempt also
-routes again the nets of every cell within 2 um of a changed one, in its row and the rows beside it,
-and those of the two cells named.
+routed again the nets of every cell within 2 um of a changed one, in its row and the rows beside it,
+and those of the two cells named: 6,714 neighbouring cells and 12,831 nets. Its first pass took 23
+minutes and left 18,146 violations, and its second pass had come down to 4,840 at 90% when the
+kernel stopped it for lack of memory (the router held 33.5 GB, and a sign-off run had been started
+beside it)::
+
+    Completing 90% with 4840 violations.
+    elapsed time = 00:23:07, memory = 33558.79 (MB).
+    Out of memory: Killed process 24382 (openroad.bin) total-vm:35246912kB, anon-rss:34387380kB
+
+So the ECO has not yet produced a final database, and every figure of the sign-off record comes from
+run b6 before the ECO (run s2). The next attempt must run alone on this machine. Whether the wider
+reroute avoids DRT-1231 is not known, since the attempt stopped before the pass in which the earlier
+ones failed.
+
+What is left open
+-----------------
+
+- The ECO's routed database, its trim and their sign-off run.
+- Whether 580 hold buffers are needed: most come from moving the stream registers, and a stream
+  window aimed lower within 320 to 336 ps would take fewer.
+- The detailed router's time on a change of this size (20 to 25 minutes a pass).
