@@ -614,8 +614,8 @@ Three stages follow detailed routing, each timed on extracted parasitics rather 
    swap that would make hold worse than it was is refused.
 
 LVT is the default flavour and provides the flops. Synthesis maps in LVT alone, and the resizer
-swaps a cell to SLVT only where timing needs it. SLVT stays under 35% of cells (1 SLVT cell in the
-placed design of run r5).
+swaps a cell to SLVT only where timing needs it. SLVT stays under 35% of cells (0.78% in the
+routed design of run b6).
 
 IR drop
 -------
@@ -627,7 +627,8 @@ block's share is 12.6 mV per rail.
 The analysis runs at SS with the workload's activity and adds 2.0 mW for each 256x128 macro and
 1.0 mW for the 256x64, 15 mW (about 24 mA) for the eight. Current is fed at the crossings of the
 NPU's M8 straps with the block's M7 straps, at the M8 pitch and offset stated in the Bonette-IRB
-integration notes, section Power. The analysis needs the routed design and has not been run yet.
+integration notes, section Power. On the routed design of run b6 the worst static drop is 5.25 mV
+(0.83%), within the block's 2% (runs s1 and s2).
 
 Verification
 ------------

@@ -18,4 +18,6 @@ b3,clock tree,0.7,0.0,9.8,,,82232,11882.9,40894.3,b3_insertion_calibration.rst
 b6,clock tree,4.9,0.0,13.0,,,,,40894.3,b6_clock_tree_and_routing.rst
 b6,global route,1.5,0.0,8.5,0,,,,40894.3,b6_clock_tree_and_routing.rst
 b6,detailed route,13.2,0.0,-15.2,0,0,,,40894.3,b6_clock_tree_and_routing.rst
-s1,sign-off (unfinished),,,-13.0,,0,,,40894.3,s1_first_signoff_run.rst
+s1,sign-off,,,-13.0,,0,,,40894.3,s1_first_signoff_run.rst
+e1,ECO placed (not routed),13.2,0.0,10.0,,,,,40894.3,e1_routed_eco.rst
+s2,sign-off (unfinished),13.2,0.0,-13.0,,0,,,40894.3,s2_full_signoff_run.rst
