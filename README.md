@@ -15,12 +15,11 @@ pairs, flops in orange, logic in blue and buffers in green in the band below the
 pins on the south edge and APB, clocks, resets and scan on the west edge.
 
 **Status: not signed off.** The RTL is frozen and the block is routed (run b6). The first whole
-sign-off run (s2), on the routed database before the ECO, had finished 24 of its checks when this
-was committed: 21 pass, gatesim on the routed netlist among them, and slack, electrical and clocks fail on hold at 3 of 25,774 endpoints
+sign-off run (s2), on the routed database before the ECO, had finished 26 of its checks when this
+was committed: 23 pass, DRC, rtl and gatesim on the routed netlist among them, and slack, electrical and clocks fail on hold at 3 of 25,774 endpoints
 (worst -13.0 ps at FF on `ld_data[121]`), slew on 5 data pins, 5 scan ports without a port buffer
-and 14 register clock pins with slow edges. DRC, mutants, rtl, goals and the record were still
-running, so `runs/signoff.csv` is not written yet. On the same database run s1 had passed
-DRC and rtl, and CI passes mutants. The stream port registers also miss the 320 ps floor of the
+and 14 register clock pins with slow edges. Mutants, goals and the record were still running, so
+`runs/signoff.csv` is not written yet. CI passes mutants. The stream port registers also miss the 320 ps floor of the
 stream-latency rule. Every miss stands in `signoff/pending`. The scripted ECO that repairs them
 (`flow/eco.tcl`, `flow/trim.tcl`, run e1) reaches hold slack of +10 ps before routing, but its
 detailed routing has not yet completed, so no hand-off views are built from a repaired database.
@@ -61,7 +60,7 @@ the run that made it. Runs are recorded in `runs/`.
 | Routing | no violation, nothing above M7 | 0 violations, signals on M2 to M7 | b6, s2 |
 | Static IR drop | 2% for the block | 5.25 mV (0.83%), sources at the M8 crossings | s1, s2 |
 | Power at SS, workload | recorded | 79.0 mW, 2.1 mW of it leakage | s1, s2 |
-| DRC, LVS, antennas | clean | DRC passes (s1, 90 of 450 windows drawn), LVS passes (s1, s2), the kit has no antenna rules | s1, s2 |
+| DRC, LVS, antennas | clean | DRC passes (90 of 450 windows drawn), LVS passes, the kit has no antenna rules | s1, s2 |
 | Scan | 16 chains, every flop on a chain | 12,387 flops, shift simulation passes on the routed netlist | b6 (`scripts/scan_shift.sh`) |
 | Four-state reset | no control output unknown after reset | passes on the synthesized netlist | p1 |
 
