@@ -47,7 +47,7 @@ $(BACK_OUT)/11_eco.odb: $(BACK_OUT)/eco.sha
 $(BACK_OUT)/11_eco.spef: $(BACK_OUT)/11_eco.odb
 
 # Stream clock trim by flavour, and the final database
-$(eval $(call content_stamp,trim,$(BACK_OUT)/11_eco.odb $(BACK_OUT)/11_eco.spef flow/trim.tcl flow/stream.tcl flow/extract.tcl $(BACK_COMMON)))
+$(eval $(call content_stamp,trim,$(BACK_OUT)/11_eco.odb $(BACK_OUT)/11_eco.spef flow/trim.tcl flow/stream.tcl flow/flavour.tcl flow/extract.tcl $(BACK_COMMON)))
 $(FINAL_DIR)/irb_top.odb: $(BACK_OUT)/trim.sha
 	$(BACK_ENV) $(OPENROAD_RUN) -log $(BACK_OUT)/trim.log flow/trim.tcl
 $(FINAL_DIR)/irb_top.def $(FINAL_DIR)/irb_top.v $(BACK_OUT)/final.spef: $(FINAL_DIR)/irb_top.odb

@@ -148,46 +148,15 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Route again the nets of every cell within 2 um of a changed one, in its row and the rows beside it, so that
-# their pins get fresh access. Pins of untouched flops near new cells lost every access point otherwise
-# (DRT-1231 on u_project.init_bias[72] D and u_param.u_depth_bias.entry[0][123] SE).
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set reach [expr {2 * $dbu}]
-set rows {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  dict lappend rows [[$inst getBBox] yMin] $inst
-}
-set touched $changed
-foreach name [dict keys $changed] {
-  set box [[$block findInst $name] getBBox]
-  set low [expr {[$box xMin] - $reach}]
-  set high [expr {[$box xMax] + $reach}]
-  foreach row_y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
-    if {![dict exists $rows $row_y]} continue
-    foreach other [dict get $rows $row_y] {
-      set other_box [$other getBBox]
-      if {[$other_box xMax] >= $low && [$other_box xMin] <= $high} { dict set touched [$other getName] 1 }
-    }
-  }
-}
-foreach name {{u_project.init_bias\[72\]$_DFFE_PP_} {u_param.u_depth_bias.entry\[0\]\[123\]$_DFFE_PP_}} {
-  if {[$block findInst $name] eq "NULL"} { error "eco: no cell $name" }
-  dict set touched $name 1
-}
-puts "eco: [expr {[dict size $touched] - [dict size $changed]}] neighbouring cells"
+# Route every signal and clock net again on the updated guides. Rerouting only the changed nets, and then also
+# every net within 2 um of a change (12,831 nets), stopped twice on DRT-1231 at pins of untouched flops
+# (u_project.init_bias[72] D, u_param.u_depth_bias.entry[0][123] SE) and walked the whole block in every pass
+# anyway; a route of all wires on kept guides is what run b6 completed with no violation.
 set nets {}
-foreach name [dict keys $touched] {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
-  }
-}
-foreach bterm [$block getBTerms] {
-  if {[string match port_buffer_eco* [[$bterm getNet] getName]]} { dict set nets [[$bterm getNet] getName] [$bterm getNet] }
-}
-dict for {name net} $nets {
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  dict set nets [$net getName] $net
 }
 puts "eco: [dict size $changed] cells added, resized or moved, [dict size $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $out_dir/congestion_eco.rpt

@@ -1,8 +1,9 @@
-# Stream clock trim
+# Stream clock trim and flavour repair of the last hold or setup misses
 source flow/common.tcl
 source flow/corners.tcl
 source flow/extract.tcl
 source flow/stream.tcl
+source flow/flavour.tcl
 set corners {ss ff}
 set ::clock_tree_built 1
 set final_dir [expr {[info exists ::env(FINAL_DIR)] ? $::env(FINAL_DIR) : "build/irb/final"}]
@@ -18,6 +19,7 @@ set stream_pins [stream_clock_pins]
 stream_summary trim_start $stream_pins
 trim_stream_buffers trim $stream_pins
 stream_summary trim $stream_pins
+flavour_repair trim
 report_corners trim $corners
 
 # Write the final database, its DEF and the netlist without fill and taps
