@@ -9,6 +9,10 @@ SIGNOFF_JOBS ?= 8
 
 all: place
 
+# The flow's variables (FLOW_OUT, FINAL_DIR) must be known before the rules below name them
+-include flow/flow.mk
+-include flow/backend.mk
+
 # regenerate the testbench cases from the reference model
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
@@ -60,9 +64,6 @@ signoff: gds views ir-sources
 	status=0; $(MAKE) -k project-checks || status=1; \
 	signoff run signoff/irb.toml -D flow=$(FLOW_OUT) -D final=$(FINAL_DIR) || status=1; \
 	exit $$status
-
--include flow/flow.mk
--include flow/backend.mk
 
 clean:
 	rm -rf build/*

@@ -18,6 +18,7 @@ report_corners trim_start $corners
 set stream_pins [stream_clock_pins]
 stream_summary trim_start $stream_pins
 trim_stream_buffers trim $stream_pins
+trim_stream_parents trim $stream_pins
 stream_summary trim $stream_pins
 flavour_repair trim
 report_corners trim $corners
