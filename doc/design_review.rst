@@ -173,10 +173,11 @@ run b6 and its sign-off runs s1 and s2.
      - The stream-latency rule: stream port registers at 320 to 350 ps of insertion at SS, checked
        after the clock tree is built.
      - ``scripts/insertion_delay.tcl`` on the routed design
-     - Open. On extracted parasitics of the routed design 164 of the 448 stream registers lie
-       at 300.7 to 320 ps (run b6). Sign-off's port skew (5% of the period around the mean
-       register arrival) also caps them at about 336 ps, so the window is 320 to 336 ps. The
-       ECO that moves them there (run e1) has not yet produced a routed database.
+     - Met on the final design of run e2: every stream register at 321.7 to 338.7 ps at SS
+       on extracted parasitics, and ``scripts/insertion_delay.tcl`` passes. Still open at
+       sign-off: its port skew (5% of the period around the mean register arrival, 44.45 ps)
+       caps them at 336.6 ps, and the five registers behind one ECO delay buffer lie up to
+       2.1 ps beyond that (run e2).
    * - R2-6
      - serious
      - A core reset during an APB read could reset the core-side read-data register and return zero

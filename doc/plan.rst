@@ -401,6 +401,8 @@ after the clock tree is built.
 Sign-off also holds every register on a port path to within 5% of the period (44.4 ps) of the mean
 register arrival, at every corner. The routed tree's mean is 291.6 ps at SS (run b6), so the stream
 registers must in practice lie between 320 and 336 ps at SS. The ECO aims them at 322 to 334 ps.
+In run e2 they lie at 321.7 to 338.7 ps against a mean of 292.2 ps, so five of them, behind one
+delay buffer, exceed sign-off's bound by about 2 ps.
 
 Clocks, resets and crossings
 ----------------------------
@@ -605,17 +607,28 @@ Three stages follow detailed routing, each timed on extracted parasitics rather 
    every corner). It then swaps the flavour of each stream delay buffer to bring its registers into
    the stream window, gives the early stream registers that share a leaf with other registers a
    delay buffer of their own, buffers the scan ports that stitching joined straight to a flop, and
-   repairs slew, setup and hold (10 ps of hold margin). Only new and resized cells are legalized,
-   and only the nets they touch are routed again.
+   repairs slew, setup and hold (10 ps of hold margin). Only new and resized cells are legalized.
+   Every signal and clock wire is then routed again on the updated guides: rerouting only the
+   nets near the change stopped on pins without an access point (DRT-1231) and took as long,
+   since the router walks the whole block in every pass (run e2: six passes, 100 minutes).
 #. The routed result is extracted again.
-#. ``flow/trim.tcl`` swaps the flavour of stream delay buffers once more on that extraction. A
-   flavour swap keeps the footprint and the wires, so the timing it sees is the routed timing. A
-   BUFx12 that drives a stream leaf gains about 5 ps from SLVT to LVT and 14 ps from SLVT to RVT. A
-   swap that would make hold worse than it was is refused.
+#. ``flow/trim.tcl`` mends what routing moved, by flavour alone. A flavour swap keeps the
+   footprint and the wires, so the timing it sees is the routed timing. It swaps the stream delay
+   buffers (a BUFx12 that drives a stream leaf gains about 5 ps from SLVT to LVT and 14 ps from
+   SLVT to RVT), then the clock buffer above a leaf that is still outside the window, and then
+   cells, registers included, on each path under its hold target (+2 ps) or setup target (0 ps),
+   worst first (``flow/flavour.tcl``). A swap is taken only if the worst slack on the other side
+   stays no worse than it was or than 5 ps. In run e2 it took SS setup from -26.9 to +7.4 ps and FF
+   hold from -6.4 to +0.1 ps with 10 swaps, and the stream registers from 317.3 - 345.3 ps to 321.7 -
+   338.7 ps with 7 more.
+
+What a flavour cannot mend needs another routed ECO: a pin whose slew comes from a long wire, and
+a stream leaf that is late even at SLVT (run e2 left three of the first and one of the second; see
+the README).
 
 LVT is the default flavour and provides the flops. Synthesis maps in LVT alone, and the resizer
-swaps a cell to SLVT only where timing needs it. SLVT stays under 35% of cells (0.78% in the
-routed design of run b6).
+swaps a cell to SLVT only where timing needs it. SLVT stays under 35% of cells (0.76% in the
+final design of run e2).
 
 IR drop
 -------

@@ -21,4 +21,5 @@ b6,detailed route,13.2,0.0,-15.2,0,0,,,40894.3,b6_clock_tree_and_routing.rst
 s1,sign-off,,,-13.0,,0,,,40894.3,s1_first_signoff_run.rst
 e1,ECO placed (not routed),13.2,0.0,10.0,,,,,40894.3,e1_routed_eco.rst
 s2,sign-off (unfinished),13.2,0.0,-13.0,,0,,,40894.3,s2_full_signoff_run.rst
-e2,routed ECO and trim,7.4,0.0,0.1,0,0,84224,22704,40894.3,e2_routed_eco_full_route.rst
+e2,routed ECO and trim,7.4,0.0,0.1,0,0,84224,12034,40894.3,e2_routed_eco_full_route.rst
+s3,sign-off,7.4,0.0,0.05,0,0,84224,12034,40894.3,s3_signoff_run.rst

@@ -7,22 +7,19 @@ lanes and a four-slot line buffer. It is hardened as one flat ASAP7 macro, `irb_
 SRAM macros, a 1.125 GHz core clock and a 200 MHz APB clock, so that an NPU can place four copies
 untouched.
 
-![Routed layout of run b6](doc/irb_layout.png)
+![Final layout of run e2](doc/irb_layout.png)
 
-The picture shows the cells of run b6 after routing and fill, with the fill left out (drawn by
+The picture shows the cells of the final database of run e2, with fill and decap left out (drawn by
 `flow/picture.tcl` and `flow/picture.py`): the eight macros along the north edge in face-to-face
 pairs, flops in orange, logic in blue and buffers in green in the band below them, the streams'
 pins on the south edge and APB, clocks, resets and scan on the west edge.
 
-**Status: not signed off.** The RTL is frozen and the block is routed (run b6). The first whole
-sign-off run (s2), on the routed database before the ECO, had finished 26 of its checks when this
-was committed: 23 pass, DRC, rtl and gatesim on the routed netlist among them, and slack, electrical and clocks fail on hold at 3 of 25,774 endpoints
-(worst -13.0 ps at FF on `ld_data[121]`), slew on 5 data pins, 5 scan ports without a port buffer
-and 14 register clock pins with slow edges. Mutants, goals and the record were still running, so
-`runs/signoff.csv` is not written yet. CI passes mutants. The stream port registers also miss the 320 ps floor of the
-stream-latency rule. Every miss stands in `signoff/pending`. The scripted ECO that repairs them
-(`flow/eco.tcl`, `flow/trim.tcl`, run e1) reaches hold slack of +10 ps before routing, but its
-detailed routing has not yet completed, so no hand-off views are built from a repaired database.
+**Status: not signed off.** The RTL is frozen and the block is routed, repaired by a routed ECO and
+trimmed (run e2). The whole sign-off run s3 on that database ends SIGNOFF OPEN: every check passes
+but two, and both of those misses are in `signoff/pending`. Three data pins are over the 320 ps slew
+limit (worst 393.6 ps), and five stream port registers lie up to 2.1 ps beyond sign-off's port-skew
+bound at SS. Setup, hold, clock-pin slew, port buffers, IR drop, DRC, LVS, equivalence and the
+gate-level bench pass, and so do the project's checks, the stream-latency rule among them.
 
 **RTL freeze.** The RTL is frozen at commit `ebf171e`. Later RTL changes need a reason from a
 report, a review or a failing test. The outline, sized at 54% utilization from the scan netlist of
@@ -35,52 +32,62 @@ the frozen RTL (run r6), is a 1.4:1 rectangle with its long side south:
 
 ## Targets and results
 
-Figures come from the RTL of commit `ebf171e` and the scripts of commit `dd7a9f2`, and each names
-the run that made it. Runs are recorded in `runs/`.
+Figures come from the RTL of commit `ebf171e` and the scripts of commit `1e22f25`, and each names
+the run that made it. Runs are recorded in `runs/`; `runs/signoff.csv` holds the figures of sign-off
+run s3.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained workload | at most 310 cycles per output pixel | 297 (304,110 cycles for 1,024 pixels) | bench run `workload`, CI |
-| Expanded-channel lanes | 2, 4 or 8 | 4 | bench run `workload` |
-| Bench | every run passes, bit-exact | 12 of 12 runs pass | s2, CI |
-| Coverage | 90% of lines and branches | 100% and 100% | s2, CI |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | CI |
-| Gate-level bench | passes on the synthesized and final netlists | 24 of 24 items, routed netlist of b6 | s2 |
-| Core clock at SS, setup | 889 ps, slack at least 0 | +13.2 ps routed and extracted, met in every mode and corner | b6, s2 |
-| Hold at SS, TT and FF | slack at least 0 | -13.0 ps at FF, -7.9 ps at TT, -7.3 ps at SS, at up to 3 of 25,774 endpoints | s2 |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | 5 pins over the 320 ps slew limit, worst 400 ps | s1, s2 |
-| Port buffers | a buffer at every port | 5 scan ports without one | s1, s2 |
-| Clock-pin slew at TT | at most 60 ps | 14 of 12,387 pins over, worst 115.8 ps | s1, s2 |
-| Port skew | within 5% of the period of the mean arrival | 44.2 ps against 44.4 ps | s1 |
-| Core clock insertion at SS | at most 350 ps | 252.0 to 335.8 ps to registers, 282.7 to 291.3 ps to macros (extracted) | b6 |
-| Stream port registers | 320 to 350 ps (stream-latency rule) | 300.7 to 335.8 ps, 164 of 448 under 320 ps | b6 |
-| Cells | about 50,000 (estimate), at most 100,000 | 79,295 synthesized, 77,289 placed, 83,628 routed (fill and taps aside) | r6, b6 |
-| Utilization | 54% at the floorplan | 53.97% at the floorplan, 55.41% routed | r6, b6 |
-| SLVT share | at most 35% of cells | 0.78% | b6 |
-| Routing | no violation, nothing above M7 | 0 violations, signals on M2 to M7 | b6, s2 |
-| Static IR drop | 2% for the block | 5.25 mV (0.83%), sources at the M8 crossings | s1, s2 |
-| Power at SS, workload | recorded | 79.0 mW, 2.1 mW of it leakage | s1, s2 |
-| DRC, LVS, antennas | clean | DRC passes (90 of 450 windows drawn), LVS passes, the kit has no antenna rules | s1, s2 |
-| Scan | 16 chains, every flop on a chain | 12,387 flops, shift simulation passes on the routed netlist | b6 (`scripts/scan_shift.sh`) |
-| Four-state reset | no control output unknown after reset | passes on the synthesized netlist | p1 |
+| Throughput, sustained workload | at most 310 cycles per output pixel | 297 (304,110 cycles for 1,024 pixels) | s3, CI |
+| Expanded-channel lanes | 2, 4 or 8 | 4 | s3 |
+| Bench | every run passes, bit-exact | 12 of 12 runs pass | s3, CI |
+| Coverage | 90% of lines and branches | 100% and 100% | s3, CI |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | s3, CI |
+| Gate-level bench | passes on the synthesized and final netlists | 24 of 24 items | s3 |
+| Core clock at SS, setup | 889 ps, slack at least 0 | +7.4 ps, met in every mode and corner | s3 |
+| Hold at SS, TT and FF | slack at least 0 | +20.4 ps at SS, +12.2 ps at TT, +0.05 ps at FF | s3 |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | 3 pins over the 320 ps slew limit, worst 393.6 ps at SS (open) | s3 |
+| Port buffers | a buffer at every port that switches | met | s3 |
+| Clock-pin slew at TT | at most 60 ps | 45.9 ps | s3 |
+| Port skew | within 5% of the period of the mean arrival | 46.5 ps against 44.45 ps at SS (open); 39.9 ps at TT, 38.0 ps at FF | s3 |
+| Core clock insertion at SS | at most 350 ps | 321.7 to 338.7 ps to stream registers, 282.2 to 290.7 ps to macros, every sink within 350 ps (extracted) | e2 |
+| Stream port registers | 320 to 350 ps (stream-latency rule) | 321.7 to 338.7 ps | e2 |
+| Cells | about 50,000 (estimate), at most 100,000 | 79,287 synthesized, 84,224 placed in the final database (sign-off's count) | s3 |
+| Utilization | 54% at the floorplan | 53.97% at the floorplan, 55.52% final | r6, s3 |
+| SLVT share | at most 35% of cells | 0.76% | e2 |
+| Routing | no violation, nothing above M7 | 0 violations, 546,838 um of wire on M2 to M7 | e2, s3 |
+| Static IR drop | 2% for the block | VDD 5.25 mV (0.83%), VSS 4.38 mV (0.70%), sources at the M8 crossings | s3 |
+| Power at SS, workload | recorded | 79.04 mW, 2.12 mW of it leakage | s3 |
+| DRC, LVS, antennas | clean | DRC passes (90 of 450 windows drawn), LVS passes, the kit has no antenna rules | s3 |
+| Scan | 16 chains, every flop on a chain | 12,387 flops, shift simulation passes on the final netlist | e2 (`scripts/scan_shift.sh`) |
+| Four-state reset | no control output unknown after reset | passes on the synthesized netlist | e2 |
 
 ## What is closed and what is open
 
 Closed: the specification, reference model and cases; the RTL at full size, now frozen; the
 testbench with all twelve runs, coverage and mutants; the constraints by mode; the flow from
-synthesis through scan, placement, the clock tree, routing, fill and GDS; the CI flow and its
-floorplan and scan check; the scan shift and four-state checks, each seen to fail on a bad input;
-static IR drop at the M8 crossing points; DRC and LVS on the routed design.
+synthesis through scan, placement, the clock tree, routing, the routed ECO, the flavour trim, fill,
+GDS and hand-off views; the CI flow and its floorplan and scan check; the scan shift and four-state
+checks, each seen to fail on a bad input; static IR drop at the M8 crossing points; DRC and LVS;
+setup and hold in every mode and corner; the stream-latency rule; clock-pin slew and port buffers.
 
 Open:
 
-- The misses in `signoff/pending`: hold at three input paths, slew on five data pins, five scan
-  ports without a buffer, 14 slow clock edges and the stream registers under 320 ps.
-- The routed ECO of run e1. Its placement change and repairs are scripted and deterministic, but
-  detailed routing of the change stopped twice on a pin without an access point (DRT-1231) and
-  once for lack of memory. The next attempt must run alone on the machine.
-- The end of sign-off run s2 and its record, `runs/signoff.csv`.
-- The hand-off views and a sign-off run on the ECO's database.
+- The two misses in `signoff/pending`:
+  - Slew at three pins. Two are D pins of constant flops in two requantizers
+    (`u_expand.u_requant.raised[7]`, `half_step[31]`): synthesis maps every constant to one tie
+    cell (`hilomap -singleton`), and no later stage splits it, so one TIELO drives ten loads across
+    the block over long wires. The third is the scan-enable pin of `u_load`'s clock gate, about
+    120 um from the buffer that drives it. A flavour cannot mend a wire; the next routed ECO gives
+    each tie load a tie cell of its own (`repair_tie_fanout`) and the clock gate's scan enable a
+    buffer beside it.
+  - Port skew at SS: the five stream registers behind the ECO's delay buffer on clock leaf 0
+    (`u_load.write_data[1]`, `[64]`, `[65]`, `[66]`, `[72]`) lie at 337.2 to 338.7 ps against a
+    bound of 336.6 ps (the mean 292.2 ps plus 5% of the period). The buffer and the leaf driver
+    above it are already SLVT. The next routed ECO moves these registers onto a nearby stream leaf
+    that lies inside the window, or gives them a smaller delay buffer.
+- Each routed ECO costs a full detailed route (about 100 minutes and 33 GB on 8 threads), so the
+  router must run alone on a 48 GB machine.
 - Two mutants survive within the bars. One is equivalent: at stride 1 the changed constant makes
   `reach_rows` one larger, and it is never below the input rows either way, so `rows_used` is the
   same for every register value (a scratch script checked all 8,192). The other makes the project unit read
@@ -124,7 +131,7 @@ check. It takes about 20 minutes.
 | `make bench` | The testbench through `signoff` |
 | `make synth`, `make floorplan`, `make place` | The flow by stage, into `build/flow/main/` |
 | `make cts`, `make route` | Clock tree, then routing and fill, into `build/flow/back/` |
-| `make eco`, `make trim` | The ECO on the routed database, then the stream trim that writes `build/irb/final/` |
+| `make eco`, `make trim` | The ECO on the routed database, then the flavour trim that writes `build/irb/final/` |
 | `make gds`, `make views` | GDS and the hand-off views (LEF, SS and FF Liberty, netlist, SPEF, SDC) |
 | `make fourstate`, `make scan-shift`, `make back-checks` | The project's own checks |
 | `make ci` | Everything that CI runs |
