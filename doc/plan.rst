@@ -606,8 +606,10 @@ Three stages follow detailed routing, each timed on extracted parasitics rather 
    it (sign-off allows 60 ps at TT, and these slow edges come from long wires, which are alike at
    every corner). It then swaps the flavour of each stream delay buffer to bring its registers into
    the stream window, gives the early stream registers that share a leaf with other registers a
-   delay buffer of their own, buffers the scan ports that stitching joined straight to a flop, and
-   repairs slew, setup and hold (10 ps of hold margin). Only new and resized cells are legalized.
+   delay buffer of their own, and buffers the scan ports that stitching joined straight to a flop.
+   It gives each constant load a tie cell beside it, since synthesis maps every constant to one
+   tie cell, and puts a buffer halfway along any branch whose far pins come over 300 ps of slew.
+   Then it repairs slew, setup and hold (10 ps of hold margin). Only new and resized cells are legalized.
    Every signal and clock wire is then routed again on the updated guides: rerouting only the
    nets near the change stopped on pins without an access point (DRT-1231) and took as long,
    since the router walks the whole block in every pass (run e2: six passes, 100 minutes).

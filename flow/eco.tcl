@@ -28,8 +28,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# Drive register clock pins with a slow edge from a buffer beside them. Sign-off allows 60 ps at TT; SS is held
-# to 55 ps here, since the slow edges come from long wires, which are alike at every corner.
+# Location of a set of pins, in um
 proc centroid {pins} {
   global dbu
   set x 0.0
@@ -41,6 +40,42 @@ proc centroid {pins} {
   }
   return [list $x $y]
 }
+
+# Give every constant load a tie cell beside it. Synthesis maps every constant to one tie cell, whose net
+# reaches across the block and breaks the slew limit at the far flops.
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+set ties 0
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  $inst rename tie_lo_eco_$ties
+  [[$inst findITerm L] getNet] rename tie_lo_eco_net_$ties
+  incr ties
+}
+puts "eco: $ties tie cells"
+
+# Repeat a long branch whose far pins come near the slew limit with a buffer halfway along it, judged on the
+# routed parasitics ahead of the other changes. The resizer alone left the scan enable of u_load's clock gate,
+# 120 um from its driver, at 364 ps.
+set repeater BUFx12_ASAP7_75t_L
+set far_slew_ps 300.0
+set groups {}
+foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
+  if {[get_property $pin slew_max] <= $far_slew_ps} continue
+  set driver [lindex [get_pins -quiet -of_objects [$pin net] -filter "direction == output"] 0]
+  if {$driver eq {}} continue
+  dict lappend groups [get_full_name [$pin net]] $pin
+}
+dict for {net pins} $groups {
+  set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction == output"] 0]
+  lassign [centroid [list $driver]] driver_x driver_y
+  lassign [centroid $pins] load_x load_y
+  set middle [list [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]]
+  insert_buffer -net $net -load_pins $pins -buffer_cell $repeater -location $middle -buffer_name slew_eco
+  puts [format "eco: %s, %d pins over %.0f ps, one buffer halfway" $net [llength $pins] $far_slew_ps]
+}
+
+# Drive register clock pins with a slow edge from a buffer beside them. Sign-off allows 60 ps at TT; SS is held
+# to 55 ps here, since the slow edges come from long wires, which are alike at every corner.
 set stream_pins [stream_clock_pins]
 set tree_buffer BUFx12_ASAP7_75t_SL
 set clock_slew_ps 55.0
