@@ -23,4 +23,4 @@ e1,ECO placed (not routed),13.2,0.0,10.0,,,,,40894.3,e1_routed_eco.rst
 s2,sign-off (unfinished),13.2,0.0,-13.0,,0,,,40894.3,s2_full_signoff_run.rst
 e2,routed ECO and trim,7.4,0.0,0.1,0,0,84224,12034,40894.3,e2_routed_eco_full_route.rst
 s3,sign-off,7.4,0.0,0.05,0,0,84224,12034,40894.3,s3_signoff_run.rst
-e3,ECO placed (routing not finished),13.2,0.0,10.0,,,,,40894.3,e3_tie_split_and_repeaters.rst
+e3,ECO placed (routing stopped),13.2,0.0,10.0,,,,,40894.3,e3_tie_split_and_repeaters.rst

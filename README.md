@@ -34,8 +34,8 @@ the frozen RTL (run r6), is a 1.4:1 rectangle with its long side south:
 
 Figures come from the RTL of commit `ebf171e` and the scripts of commit `1e22f25`, and each names
 the run that made it. `flow/eco.tcl` has changed since (see the open items), so `make` now builds
-the database of run e3, not that of run e2. Runs are recorded in `runs/`; `runs/signoff.csv` holds the figures of sign-off
-run s3.
+the database of run e3, not that of run e2. Runs are recorded in `runs/`, and `runs/signoff.csv`
+holds the figures of sign-off run s3.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -81,8 +81,8 @@ Open:
     the block over long wires. The third is the scan-enable pin of `u_load`'s clock gate, about
     120 um from the buffer that drives it. A flavour cannot mend a wire. Since run s3,
     `flow/eco.tcl` gives each constant load a tie cell of its own (`repair_tie_fanout`) and puts
-    a buffer halfway along any branch whose far pins come over 300 ps. Run e3 of that ECO had not
-    finished detailed routing when this was committed, so its effect is not yet measured.
+    a buffer halfway along any branch whose far pins come over 300 ps. Run e3 of that ECO was stopped
+    in detailed routing at the landing, so its effect is not yet measured.
   - Port skew at SS: the five stream registers behind the ECO's delay buffer on clock leaf 0
     (`u_load.write_data[1]`, `[64]`, `[65]`, `[66]`, `[72]`) lie at 337.2 to 338.7 ps against a
     bound of 336.6 ps (the mean 292.2 ps plus 5% of the period). The buffer and the leaf driver
