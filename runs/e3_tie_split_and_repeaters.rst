@@ -36,8 +36,8 @@ whose pins are over 300 ps on the routed parasitics. From the log::
 Not yet known
 -------------
 
-Detailed routing of every wire had started when this record was committed. It takes about 100
-minutes, and the landing stopped it before it finished, so ``make eco trim`` must run again (about
-2.5 hours with the trim, alone on the machine). The routed slew, timing and stream figures, the trim
+Detailed routing of every wire had just started when this record was committed. It takes about
+100 minutes, more than was left before the landing, so it was stopped in its pin access step and
+``make eco trim`` must run again (about 2.5 hours with the trim, alone on the machine). The routed slew, timing and stream figures, the trim
 and a sign-off run on the result are still to come. The port-skew miss at the five stream
 registers on clock leaf 0 is not addressed by this change.

@@ -82,7 +82,7 @@ Open:
     120 um from the buffer that drives it. A flavour cannot mend a wire. Since run s3,
     `flow/eco.tcl` gives each constant load a tie cell of its own (`repair_tie_fanout`) and puts
     a buffer halfway along any branch whose far pins come over 300 ps. Run e3 of that ECO was stopped
-    in detailed routing at the landing, so its effect is not yet measured.
+    at the start of detailed routing, for lack of time, so its effect is not yet measured.
   - Port skew at SS: the five stream registers behind the ECO's delay buffer on clock leaf 0
     (`u_load.write_data[1]`, `[64]`, `[65]`, `[66]`, `[72]`) lie at 337.2 to 338.7 ps against a
     bound of 336.6 ps (the mean 292.2 ps plus 5% of the period). The buffer and the leaf driver
