@@ -158,38 +158,79 @@ set stream_pins [dict keys $stream_pins]
 puts "cts: [llength $stream_pins] stream port registers"
 summary "stream port registers at SS" [dict filter $arrivals script {pin time} { expr {$pin in $stream_pins} }]
 
-# Clock the stream port registers at 320 to 350 ps: delay each leaf's stream loads through buffers beside them,
-# aiming above the floor because routed wires move the figures
-set stream_target 330.0
-set stage_delay 24.0
-for {set round 0} {$round < 3} {incr round} {
-  set groups {}
-  dict for {pin time} $arrivals {
-    if {$pin ni $stream_pins || $time >= $stream_target - 6.0} continue
-    dict lappend groups [get_full_name [$pin net]] $pin
-  }
-  if {![dict size $groups]} break
-  set added 0
-  dict for {net pins} $groups {
-    set earliest [tcl::mathfunc::min {*}[lmap pin $pins { dict get $arrivals $pin }]]
-    set stages [expr {max(1, int(round(($stream_target - $earliest) / $stage_delay)))}]
-    set x 0.0
-    set y 0.0
-    foreach pin $pins {
-      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] px py
-      set x [expr {$x + double($px) / $dbu / [llength $pins]}]
-      set y [expr {$y + double($py) / $dbu / [llength $pins]}]
-    }
-    for {set i 0} {$i < $stages} {incr i} {
-      insert_buffer -net [get_full_name [[lindex $pins 0] net]] -load_pins $pins -buffer_cell $tree_buffer \
-        -location [list $x $y] -buffer_name stream_clock_delay
-      incr added
-    }
-  }
+# Raise the whole tree at its root, ahead of the pin buffer. The stream registers must sit above the stream-latency
+# floor and within the port-skew bound over the mean register arrival; raising the mean by 14 ps widens that
+# window from 17 ps to about 30 ps, more than one delay stage. The plan derives it.
+set root_raise_ps 14.0
+set register_mean [mean [dict values $arrivals]]
+set root_stages 0
+set pin_box [[$block findBTerm core_clk] getBBox]
+while {$root_stages < 2 && [mean [dict values $arrivals]] < $register_mean + $root_raise_ps} {
+  insert_buffer -net core_clk -buffer_cell $tree_buffer -buffer_name core_clk_root_delay \
+    -location [list [expr {double([$pin_box xMax]) / $dbu + 0.5}] [expr {double([$pin_box yMin]) / $dbu}]]
+  incr root_stages
   set arrivals [core_arrivals ss]
-  puts "cts: round $round added $added stream delay buffers on [dict size $groups] leaf nets"
-  summary "stream port registers at SS" [dict filter $arrivals script {pin time} { expr {$pin in $stream_pins} }]
 }
+puts [format "cts: %d root stages raise the register mean from %.1f to %.1f ps" $root_stages $register_mean \
+  [mean [dict values $arrivals]]]
+
+# Clock the stream port registers in the middle of their window: delay each leaf's stream loads through a chain
+# of buffers beside them, then choose the last buffer's size and flavour by the arrival it gives. The target is
+# 20 ps above the middle of the routed window, since extracted arrivals come out that much under this estimate.
+set stream_target 355.0
+set stage_delay 24.0
+set groups {}
+dict for {pin time} $arrivals {
+  if {$pin ni $stream_pins} continue
+  dict lappend groups [get_full_name [$pin net]] $pin
+}
+set chains {}
+dict for {net pins} $groups {
+  set group_mean [mean [lmap pin $pins { dict get $arrivals $pin }]]
+  set stages [expr {int(floor(($stream_target - $group_mean) / $stage_delay + 0.2))}]
+  if {$stages < 1} {
+    puts [format "cts: %s, %d stream registers at %.1f ps, no delay" $net [llength $pins] $group_mean]
+    continue
+  }
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] px py
+    set x [expr {$x + double($px) / $dbu / [llength $pins]}]
+    set y [expr {$y + double($py) / $dbu / [llength $pins]}]
+  }
+  for {set i 0} {$i < $stages} {incr i} {
+    insert_buffer -net [get_full_name [[lindex $pins 0] net]] -load_pins $pins -buffer_cell $tree_buffer \
+      -location [list $x $y] -buffer_name stream_clock_delay
+  }
+  set last [[lindex [get_pins -of_objects [[lindex $pins 0] net] -filter "direction == output"] 0] instance]
+  dict set chains $net [list [sta::sta_to_db_inst $last] $pins]
+}
+puts "cts: [dict size $chains] stream leaf nets delayed"
+
+# Try every size and flavour of the last buffer on all chains at once, since the chains don't load each other
+set options {}
+foreach size {BUFx12_ASAP7_75t BUFx6f_ASAP7_75t BUFx4f_ASAP7_75t} {
+  foreach flavour {SL L R} { lappend options ${size}_$flavour }
+}
+set best {}
+foreach option $options {
+  set master [[ord::get_db] findMaster $option]
+  dict for {net chain} $chains { [lindex $chain 0] swapMaster $master }
+  set arrivals [core_arrivals ss]
+  dict for {net chain} $chains {
+    set miss [expr {abs([mean [lmap pin [lindex $chain 1] { dict get $arrivals $pin }]] - $stream_target)}]
+    if {![dict exists $best $net] || $miss < [lindex [dict get $best $net] 1]} { dict set best $net [list $option $miss] }
+  }
+}
+dict for {net chain} $chains {
+  lassign [dict get $best $net] option miss
+  [lindex $chain 0] swapMaster [[ord::get_db] findMaster $option]
+  puts [format "cts: %s, %d stream registers, last delay buffer %s, %.1f ps from the target" $net \
+    [llength [lindex $chain 1]] $option $miss]
+}
+set arrivals [core_arrivals ss]
+summary "stream port registers at SS" [dict filter $arrivals script {pin time} { expr {$pin in $stream_pins} }]
 summary "core_clk registers at SS" $arrivals
 summary "macros at SS" [macro_arrivals ss]
 

@@ -41,21 +41,8 @@ proc centroid {pins} {
   return [list $x $y]
 }
 
-# Give every constant load a tie cell beside it. Synthesis maps every constant to one tie cell, whose net
-# reaches across the block and breaks the slew limit at the far flops.
-repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
-set ties 0
-foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} continue
-  $inst rename tie_lo_eco_$ties
-  [[$inst findITerm L] getNet] rename tie_lo_eco_net_$ties
-  incr ties
-}
-puts "eco: $ties tie cells"
-
 # Repeat a long branch whose far pins come near the slew limit with a buffer halfway along it, judged on the
-# routed parasitics ahead of the other changes. The resizer alone left the scan enable of u_load's clock gate,
-# 120 um from its driver, at 364 ps.
+# routed parasitics ahead of the other changes.
 set repeater BUFx12_ASAP7_75t_L
 set far_slew_ps 300.0
 set groups {}
@@ -112,46 +99,6 @@ dict for {net pins} $groups {
   puts [format "eco: %s, %d stream registers at %.1f to %.1f ps, one delay buffer" $net [llength $pins] \
     [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
-
-# Buffer every scan port that stitching joined straight to a flop
-set port_buffer BUFx2_ASAP7_75t_L
-set port_master [[ord::get_db] findMaster $port_buffer]
-set buffered 0
-foreach bterm [$block getBTerms] {
-  if {![string match scan_* [$bterm getName]]} continue
-  set net [$bterm getNet]
-  set logic {}
-  foreach iterm [$net getITerms] {
-    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { lappend logic $iterm }
-  }
-  if {[$bterm getIoType] eq "INPUT"} {
-    if {![llength $logic]} continue
-    set loads [lmap iterm $logic { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
-    lassign [$bterm getFirstPinLocation] ok px py
-    insert_buffer -net [$net getName] -load_pins $loads -buffer_cell $port_buffer \
-      -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] -buffer_name port_buffer_eco
-  } else {
-    # An output that shares its flop's net gets a buffer of its own; insert_buffer takes no port as a load
-    set driver {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [[[$iterm getInst] getMaster] getName] }
-    }
-    if {[string match BUF* $driver]} continue
-    set name port_buffer_eco_[string map {[ _ ] {}} [$bterm getName]]
-    set buffer [odb::dbInst_create $block $port_master $name]
-    set port_net [odb::dbNet_create $block ${name}_net]
-    $bterm disconnect
-    $bterm connect $port_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
-    lassign [$bterm getFirstPinLocation] ok px py
-    $buffer setLocation $px $py
-    $buffer setPlacementStatus PLACED
-  }
-  incr buffered
-  puts "eco: buffered [$bterm getName]"
-}
-puts "eco: $buffered scan ports buffered"
 
 # Repair slew and capacitance, then setup and hold at both corners
 repair_design

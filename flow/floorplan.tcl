@@ -42,82 +42,69 @@ proc find_macro {name} {
   return [lindex $found 0]
 }
 
-# Size the core at the target utilization, taps counted from a trial pass
+# Fixed outline: core from RTL freeze, die at 1.4:1
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite asap7sc7p5t]
   if {$site ne "NULL"} break
 }
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
 set track [expr {double([[[ord::get_db_tech] findLayer M4] getPitch]) / $dbu}]
-set tap_area 0.0
-for {set pass 1} {$pass <= 3} {incr pass} {
-  set core_area [expr {($cell_area + $macro_area + $tap_area) / $core_utilization}]
-  set core_height [expr {$row_height * round(sqrt($core_area / $core_aspect) / $row_height)}]
-  set core_width [expr {$site_width * round($core_height * $core_aspect / $site_width)}]
-  set die_width [expr {$core_width + 2 * $core_margin}]
-  set die_height [expr {$core_height + 2 * $core_margin}]
-  initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
-  source $platform_dir/openRoad/make_tracks.tcl
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
 
-  # Place the macro row, pairs facing their shared channel
-  set row_width 0.0
-  foreach {name orient} $macro_row {
-    set row_width [expr {$row_width + double([[[find_macro $name] getMaster] getWidth]) / $dbu}]
-  }
-  set channel [expr {($core_width - $row_width - 2 * $macro_end_gap) / 4}]
-  if {$channel < $channel_min} {
-    error [format "floorplan: channels of %.2f um are under %.1f um; the macro row no longer fits, reopen the floorplan" $channel $channel_min]
-  }
-  set core_top [expr {$core_margin + $core_height}]
-  foreach inst $macros { $inst setPlacementStatus NONE }
-  set x [expr {$core_margin + $macro_end_gap}]
-  set previous_end 0
-  set index 0
-  foreach {name orient} $macro_row {
-    set inst [find_macro $name]
-    set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
-    set y [expr {$track * floor(($core_top - $height) / $track)}]
+# Place the macro row, pairs facing their shared channel
+set row_width 0.0
+foreach {name orient} $macro_row {
+  set row_width [expr {$row_width + double([[[find_macro $name] getMaster] getWidth]) / $dbu}]
+}
+# Channels in whole tracks, so that the row's snaps onto the tracks never push its east end out of the core
+set channel [expr {$track * floor(($core_width - $row_width - 2 * $macro_end_gap) / 4 / $track)}]
+if {$channel < $channel_min} {
+  error [format "floorplan: channels of %.2f um are under %.1f um; the macro row no longer fits" $channel $channel_min]
+}
+set core_top [expr {$core_margin_y + $core_height}]
+set x [expr {$core_margin_x + $macro_end_gap}]
+set previous_end 0
+set index 0
+foreach {name orient} $macro_row {
+  set inst [find_macro $name]
+  set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+  set y [expr {$track * floor(($core_top - $height) / $track)}]
 
-    # Snap onto the tracks, stepping east if the snap lands on the previous macro
+  # Snap onto the tracks, stepping east if the snap lands on the previous macro
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -allow_overlap
+  while {[[$inst getBBox] xMin] < $previous_end} {
+    set x [expr {$x + $track}]
+    $inst setPlacementStatus NONE
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -allow_overlap
-    while {[[$inst getBBox] xMin] < $previous_end} {
-      set x [expr {$x + $track}]
-      $inst setPlacementStatus NONE
-      place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -allow_overlap
-    }
-    set previous_end [[$inst getBBox] xMax]
-    set x [expr {double($previous_end) / $dbu + ($index % 2 == 0 ? $channel : 0)}]
-    incr index
   }
-
-  # Cut rows around the macros and insert taps
-  tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo
-  set measured 0.0
-  set taps {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $tap_cell} {
-      set master [$inst getMaster]
-      set measured [expr {$measured + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-      lappend taps $inst
-    }
-  }
-  set utilization [expr {($cell_area + $macro_area + $measured) / ($core_width * $core_height)}]
-  puts [format "floorplan: pass %d core %.3f x %.3f um, %d taps, utilization %.2f%%" $pass $core_width $core_height [llength $taps] [expr {100 * $utilization}]]
-  if {abs($utilization - $core_utilization) < 0.002 || $pass == 3} break
-
-  # Remove the trial taps and size again
-  foreach inst $taps { odb::dbInst_destroy $inst }
-  set tap_area $measured
+  set previous_end [[$inst getBBox] xMax]
+  set x [expr {double($previous_end) / $dbu + ($index % 2 == 0 ? $channel : 0)}]
+  incr index
 }
+
+# Cut rows around the macros and insert taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+set tap_area 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_cell} {
+    set master [$inst getMaster]
+    set tap_area [expr {$tap_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+
+# Stop when the netlist no longer fits the frozen core at its utilization
+set utilization [expr {($cell_area + $macro_area + $tap_area) / ($core_width * $core_height)}]
 if {abs($utilization - $core_utilization) >= 0.005} {
-  error [format "floorplan: utilization %.2f%% misses %.0f%%" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+  error [format "floorplan: utilization %.2f%% misses %.0f%% in the frozen core" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
 }
-puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um (%.1f um2), channels %.3f um" \
-  $die_width $die_height $core_width $core_height [expr {$core_width * $core_height}] $channel]
+puts [format "floorplan: die %.3f x %.3f um (%.1f um2, %.3f:1), core %.3f x %.3f um, utilization %.2f%%, channels %.3f um" \
+  $die_width $die_height [expr {$die_width * $die_height}] [expr {$die_width / $die_height}] \
+  $core_width $core_height [expr {100 * $utilization}] $channel]
 
 # Stop on an illegal macro
 require_legal_macros floorplan
@@ -130,7 +117,7 @@ foreach {left orient_left right orient_right} $macro_row {
   set x1 [expr {double([$box_left xMax]) / $dbu + $macro_halo}]
   set x2 [expr {double([$box_right xMin]) / $dbu - $macro_halo}]
   set y1 [expr {double(max([$box_left yMin], [$box_right yMin])) / $dbu}]
-  set y2 [expr {$core_margin + $core_height}]
+  set y2 [expr {$core_margin_y + $core_height}]
   create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $channel_density
   incr channel_blockages
 }

@@ -35,7 +35,7 @@ $(FLOW_OUT)/$(1).sha: $(2) FLOW_FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-$(eval $(call flow_stamp,synth,$(RTL_SOURCES) flow/synth.tcl flow/settings.tcl))
+$(eval $(call flow_stamp,synth,$(RTL_SOURCES) flow/synth.tcl flow/constant_flop_map.v flow/settings.tcl))
 $(FLOW_OUT)/synth.v: $(FLOW_OUT)/synth.sha
 	mkdir -p $(FLOW_OUT)
 	$(FLOW_ENV) $(YOSYS) -q -l $(FLOW_OUT)/synth.log -c flow/synth.tcl

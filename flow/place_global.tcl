@@ -21,8 +21,9 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
 }
 
-# Stitch the scan chains by placement
+# Stitch the scan chains by placement and buffer their ports
 stitch_scan_chains
+buffer_scan_ports
 
 # Legalize, so that keep-outs and rows can be checked on this database
 detailed_placement

@@ -26,8 +26,10 @@ if {$resume eq "detail"} {
   estimate_parasitics -global_routing
   report_corners global_route $corners
 
-  # Repair on global-route parasitics, then legalize and route the changed nets again
-  set hold_margin_ps 10
+  # Repair on global-route parasitics, then legalize and route the changed nets again. Detailed routing took
+  # 24 ps of FF hold slack from the worst endpoints of run b6 (+8.5 ps here, -15.2 ps extracted), so hold is
+  # repaired to a margin of 25 ps to leave the routed ECO only a few endpoints.
+  set hold_margin_ps 25
   repair_design
   repair_timing -setup -repair_tns 100 -max_passes 2000
   repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20

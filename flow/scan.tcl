@@ -237,3 +237,45 @@ proc remove_dead_tie {net} {
   if {$tie ne "NULL" && [string match TIE* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
   odb::dbNet_destroy $net
 }
+
+# Give every scan port a buffer beside its pin; stitching joins the ports straight to flops
+proc buffer_scan_ports {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [find_master BUFx2_ASAP7_75t_L]
+  set buffered 0
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_* [$bterm getName]] || [$bterm getName] eq "scan_en"} continue
+    set net [$bterm getNet]
+    lassign [$bterm getFirstPinLocation] ok px py
+    if {[$bterm getIoType] eq "INPUT"} {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+      }
+      if {![llength $loads]} continue
+      insert_buffer -net [$net getName] -load_pins $loads -buffer_cell [$master getName] \
+        -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] -buffer_name scan_port_buffer
+    } else {
+      # insert_buffer takes no port as a load, so an output gets its buffer and net by hand
+      set driver {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [[[$iterm getInst] getMaster] getName] }
+      }
+      if {[string match BUF* $driver]} continue
+      set name scan_port_buffer_[string map {[ _ ] {}} [$bterm getName]]
+      set buffer [odb::dbInst_create $block $master $name]
+      set port_net [odb::dbNet_create $block ${name}_net]
+      $bterm disconnect
+      $bterm connect $port_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $port_net
+      $buffer setLocation $px $py
+      $buffer setPlacementStatus PLACED
+    }
+    incr buffered
+  }
+  puts "scan: $buffered scan ports buffered"
+}

@@ -27,9 +27,14 @@ set scan_chains 16
 set scan_apb_chain 15
 
 # Floorplan
+# The core was sized at RTL freeze from the scan netlist (54%, 1.4:1) and stays fixed. The die is the outline
+# that the NPU places, so its east and west margins are wider than the north and south ones to keep it at 1.4:1.
 set core_utilization 0.54
 set core_aspect 1.4
-set core_margin 2.16
+set core_width 239.274
+set core_height 170.910
+set core_margin_x 3.024
+set core_margin_y 2.16
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 

@@ -1,8 +1,9 @@
 # Stream port register clocks
 
-# Window for the stream port registers: the stream-latency rule's 320 ps floor at SS, and sign-off's
+# Window for the stream port registers: the stream-latency rule's 320 to 350 ps at SS, and sign-off's
 # port-skew bound of 5% of the period above the mean register arrival at every corner, each with 2 ps kept
 set stream_floor_ps 322.0
+set stream_ceiling_ps 348.0
 set port_skew_ps [expr {0.05 * 889.0 - 2.0}]
 
 # Clock arrival of a pin at one corner, in ps
@@ -37,13 +38,13 @@ proc stream_clock_pins {} {
 
 # How far a set of stream arrivals lies outside the window at SS and FF, in ps; 0 inside
 proc window_miss {pins means} {
-  global stream_floor_ps port_skew_ps
+  global stream_floor_ps stream_ceiling_ps port_skew_ps
   set miss 0.0
   foreach pin $pins {
     set slow [arrival $pin ss]
     set fast [arrival $pin ff]
-    set miss [expr {max($miss, $stream_floor_ps - $slow, $slow - [dict get $means ss] - $port_skew_ps,
-      $fast - [dict get $means ff] - $port_skew_ps)}]
+    set miss [expr {max($miss, $stream_floor_ps - $slow, $slow - $stream_ceiling_ps,
+      $slow - [dict get $means ss] - $port_skew_ps, $fast - [dict get $means ff] - $port_skew_ps)}]
   }
   return $miss
 }

@@ -46,6 +46,10 @@ splitnets
 yosys rename -wire t:*DFF*
 opt -purge
 
+# Remove flops whose next state is a constant; they serve no function
+opt_dff -sat
+opt_clean
+
 # Map latches and flops; DFFHQx4 has no scan twin
 techmap -map $platform_dir/yoSys/cells_latch_$primary.v
 set dont_use_args {}
@@ -73,10 +77,22 @@ foreach lib $cell_libs {
 }
 abc -script $abc_script {*}$abc_args {*}$dont_use_args -constr $constraints -D $synth_period_ps
 
-# Clean up and tie constants
+# Clean up and tie constants, one tie cell for each constant load so that each sits beside its load
 splitnets
 opt_clean -purge
-hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$primary H -locell TIELOx1_ASAP7_75t_$primary L
+hilomap -hicell TIEHIx1_ASAP7_75t_$primary H -locell TIELOx1_ASAP7_75t_$primary L
+
+# Replace the flops that the logic mapping left with a tied D by ties of their own; those the checks above miss
+# hold a sync reset to the same value as their only other input
+set flop_cell DFFHQNx1_ASAP7_75t_$primary
+foreach {tie define} [list TIELOx1_ASAP7_75t_$primary TIED_LOW TIEHIx1_ASAP7_75t_$primary TIED_HIGH] {
+  select -set constant_flops t:$tie %co2 t:$flop_cell %i
+  select -set constant_ties @constant_flops %ci2 t:$tie %i
+  tee -q -o $out_dir/constant_flops_$define.txt select -list @constant_flops
+  techmap -D $define -map flow/constant_flop_map.v @constant_flops
+  delete @constant_ties
+}
+opt_clean -purge
 insbuf -buf BUFx2_ASAP7_75t_$primary A Y
 
 # Report and write the netlist

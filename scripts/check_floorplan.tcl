@@ -61,8 +61,16 @@ foreach inst [$block getInsts] {
 set utilization [expr {$used / ($core_width * $core_height)}]
 verdict [expr {abs($utilization - $core_utilization) < 0.005}] utilization \
   [format "%.2f%% of a %.1f x %.1f um core, target %.0f%%" [expr {100 * $utilization}] $core_width $core_height [expr {100 * $core_utilization}]]
-verdict [expr {abs($core_width / $core_height - $core_aspect) < 0.01}] outline \
-  [format "aspect %.3f, long side south" [expr {$core_width / $core_height}]]
+verdict [expr {abs($core_width / $core_height - $core_aspect) < 0.01}] core_outline \
+  [format "core %.3f x %.3f um, aspect %.3f, long side south" $core_width $core_height [expr {$core_width / $core_height}]]
+
+# The die is the outline that the NPU places: 1.4:1 on the site grid, long side south
+set die_box [$block getDieArea]
+set die_width [um [$die_box dx]]
+set die_height [um [$die_box dy]]
+verdict [expr {abs($die_width / $die_height - $core_aspect) < 0.001}] die_outline \
+  [format "die %.3f x %.3f um (%.1f um2), aspect %.4f, long side south" $die_width $die_height \
+    [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]]
 
 # Macro row: names, orientation, north edge, order and channels
 set row [row_macros $block]

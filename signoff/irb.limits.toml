@@ -94,3 +94,10 @@ load_ff = 4
 [[goal]]
 figure = "bench_cycles_per_pixel"
 max = 310
+
+# outline fixed at RTL freeze: core 239.274 x 170.910 um at 54% utilization,
+# die 245.322 x 175.230 um at 1.4:1, long side south
+[[goal]]
+figure = "die_area_um2"
+min = 42980
+max = 42995
