@@ -466,6 +466,15 @@ Full scan uses 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. Chain 15 h
 domain and no lockup latch is needed. No chain ends on a synchronizer's first stage. The scan ports
 are declared in the RTL with ``scan_out`` tied low, so that the RTL, the netlist and the LEF have the
 same ports. Flops are swapped to SDFHx1 after synthesis and stitched by location after placement.
+Stitching puts a BUFx2 on every scan port, so that no port wire runs straight to a flop pin across
+the block.
+
+Synthesis removes the flops that can never change. ``opt_dff -sat`` finds most of them, and the
+flops whose D pin is still tied after the constants are mapped (the top bit of each requantizer's
+rounding word, for example ``u_expand.u_requant.raised[7]`` and ``half_step[31]``) are replaced by
+their tie value. Every remaining constant load gets a tie cell of its own, because one tie cell
+shared across the block gave a 394 ps edge at its far loads (run e2). Equivalence is checked on the
+netlist that results.
 
 Floorplan
 ---------
@@ -473,10 +482,15 @@ Floorplan
 Outline
 ~~~~~~~
 
-The core is a 1.4:1 rectangle with the long side south, sized at 54% utilization. Utilization counts
-standard cells, taps and macros over the core area, with the cells taken from the scan netlist
-(every flop swapped to its scan flop). The floorplan script measures these areas, sizes the core,
-inserts the taps and sizes it again with their area. The figures are those of run r5.
+The core is a 1.4:1 rectangle with the long side south, sized at 54% utilization at RTL freeze and
+fixed since. Utilization counts standard cells, taps and macros over the core area, with the cells
+taken from the scan netlist (every flop swapped to its scan flop). The figures below are those of
+run r5, which sized the core.
+
+The die is the outline that the NPU places, so it is held to 1.4:1 as well. Its margins are 3.024 um
+(56 sites) east and west and 2.16 um north and south. The floorplan script builds this outline from
+its settings and stops when the scan netlist fills the core to 54% within less than half a point no
+longer.
 
 ============================  =====================  ==========================================
 Quantity                      Value                  Source
@@ -491,7 +505,9 @@ Core height H                 170.910 um             sqrt(area / 1.4) = 170.87, 
 Core width W                  239.274 um             1.4 x H, on the 0.054 um site grid
 Core                          40,894 um2             W x H
 Utilization at floorplan      53.97%                 Run r5
-Die                           243.594 x 175.230 um   Core and a margin of 2.16 um on every side
+Die width                     245.322 um             W + 2 x 3.024 um, 1.4 x die height
+Die height                    175.230 um             H + 2 x 2.16 um
+Die                           42,987.8 um2           Width x height, 1.39999:1
 ============================  =====================  ==========================================
 
 Each fakeram_256x128 is 16.72 x 84.0 um (1,404.5 um2) and the fakeram_256x64 is 16.72 x 42.0 um
@@ -591,28 +607,80 @@ The macros' clock pins are left out of the tree build. They then get a branch of
 pin buffer, with a trunk buffer at the top of the logic band and one buffer at the top of each
 channel between the pair that faces it. Buffers at the head of that branch delay the macros until
 they meet the registers' mean arrival, so that the macros are not clocked ahead of their registers.
-The stream port registers follow the stream-latency rule. The clock-tree script delays their leaves
-through extra buffers towards 330 ps, above the 320 ps floor. Extracted arrivals come out about
-20 ps earlier than the placement estimate that the tree is balanced on (run b6), so the window is
-met on the routed design by the ECO below. ``apb_pclk`` has a small tree of its own at the west
+``apb_pclk`` has a small tree of its own at the west
 edge.
+
+The clock wires may use M4 as well as M5 to M7. The tree is estimated on M5, and M4 has the same
+resistance within 5% (20.3 against 19.3 milliohm per um in the platform's figures), so the estimate
+holds. With M4 the clock has two horizontal layers (M4, M6) beside two vertical ones (M5, M7), which
+the leaf wires need to reach rows of flops without detours. Runs b6 and e2 were routed so.
+
+Stream window
+~~~~~~~~~~~~~
+
+The stream port registers must be clocked at 320 to 350 ps at SS (the stream-latency rule), and
+sign-off holds every port register within 5% of the period (44.45 ps) of the mean register arrival
+at every corner. In run e2 the mean register arrival at SS was 292.2 ps on extracted parasitics, so
+the stream registers had 320 to 336.6 ps, a window of 16.6 ps. One delay stage of an SLVT BUFx12 is
+about 24 ps, and extracted arrivals come out 14.6 to 23.8 ps earlier than the placement estimate
+that the tree is balanced on (run b6, stream registers 324.5 to 350.4 ps estimated and 300.7 to
+335.8 ps extracted; mean register arrival 312.2 ps estimated against 292.2 ps in run e2). A window
+of 16.6 ps cannot take a stage of 24 ps and an error spread of 9 ps, and run e2 missed its top by
+2.1 ps.
+
+The clock-tree script therefore makes the window wider and aims at its middle:
+
+=============================================  ==============  ===================================
+Quantity                                       Value           Source
+=============================================  ==============  ===================================
+Root stages ahead of the pin buffer            14 ps or more   One SLVT BUFx12, measured in the run
+Mean register arrival, extracted               about 306 ps    292.2 ps (run e2) + 14 ps
+Port-skew bound over it                        about 350.7 ps  Mean + 44.45 ps
+Window at SS, extracted                        320 to 350 ps   Stream-latency rule, under the bound
+Latest other register, extracted               about 337 ps    322.7 ps (run e2) + 14 ps, under 350
+Target, extracted                              335 ps          Middle of the window
+Offset of the estimate                         +20 ps          Runs b6 and e2
+Target on the placement estimate               355 ps          Target + offset
+=============================================  ==============  ===================================
+
+Each leaf's stream loads get a chain of SLVT BUFx12 stages beside them, as many as take the
+leaf's mean arrival to within 0.2 stages under the target, and then the chain's last buffer is set
+to whichever of BUFx12, BUFx6f and BUFx4f in SLVT, LVT or RVT brings the leaf's mean nearest the
+target. All chains try each option at once, since they do not load each other. The remaining error
+is the spread of the estimate's offset, within the 15 ps on either side of the target. After
+routing, the trim moves any leaf still outside the window (held 2 ps inside 320 ps, 350 ps and the
+port-skew bound) by the flavour of its last buffer, on extracted parasitics.
+
+Hold before routing
+~~~~~~~~~~~~~~~~~~~
+
+Hold is repaired on global-route parasitics to a margin of 10 ps at every endpoint, and to 25 ps
+at the 446 registers that the stream inputs (``ld_valid``, ``ld_data``, ``res_ready``) feed. The
+input delays are referred to the mean register arrival, and these registers are clocked 20 to 35 ps
+after it, so their hold rests on that offset, which moves when the clock is extracted. In run b6
+detailed routing took 24 ps of FF hold slack from exactly these paths (+8.5 ps after global routing,
+-15.2 ps extracted), while every other endpoint kept a margin of 10 ps. The wider margin is given by
+15 ps of hold uncertainty on their clock pins during the repair. A margin of 25 ps everywhere would
+have taken 13,184 endpoints at FF, against 32 under 10 ps (run r7, placement parasitics after the
+tree).
 
 ECO on the routed design
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Three stages follow detailed routing, each timed on extracted parasitics rather than estimates:
 
-#. ``flow/eco.tcl`` gives a register clock pin whose edge is slower than 55 ps at SS a buffer beside
-   it (sign-off allows 60 ps at TT, and these slow edges come from long wires, which are alike at
-   every corner). It then swaps the flavour of each stream delay buffer to bring its registers into
-   the stream window, gives the early stream registers that share a leaf with other registers a
-   delay buffer of their own, and buffers the scan ports that stitching joined straight to a flop.
-   It gives each constant load a tie cell beside it, since synthesis maps every constant to one
-   tie cell, and puts a buffer halfway along any branch whose far pins come over 300 ps of slew.
-   Then it repairs slew, setup and hold (10 ps of hold margin). Only new and resized cells are legalized.
-   Every signal and clock wire is then routed again on the updated guides: rerouting only the
-   nets near the change stopped on pins without an access point (DRT-1231) and took as long,
-   since the router walks the whole block in every pass (run e2: six passes, 100 minutes).
+#. ``flow/eco.tcl`` puts a buffer halfway along any branch whose far pins come over 300 ps of slew,
+   gives a register clock pin whose edge is slower than 55 ps at SS a buffer beside it (sign-off
+   allows 60 ps at TT, and these slow edges come from long wires, which are alike at every corner),
+   swaps the flavour of each stream delay buffer to bring its registers into the stream window, and
+   gives the early stream registers that share a leaf with other registers a delay buffer of their
+   own. Then it repairs slew, setup and hold (10 ps of hold margin). Only new and resized cells are
+   legalized, with every other cell locked. The nets whose pins were added, removed or moved lose
+   their wires and are routed again on incremental global-route guides, and every other wire stays.
+   A net whose wire the router had cut on one of its own pins is routed again with them, since a
+   later pass finds that pin without an access point (DRT-1231). Should the router still stop on
+   DRT-1231, the named pins' nets lose their wires and the route starts again, and after a third
+   stop every wire is routed again on the kept guides (run e2: six passes, 100 minutes, 33 GB).
 #. The routed result is extracted again.
 #. ``flow/trim.tcl`` mends what routing moved, by flavour alone. A flavour swap keeps the
    footprint and the wires, so the timing it sees is the routed timing. It swaps the stream delay

@@ -16,15 +16,25 @@ foreach corner $corners {
 }
 report_corners eco_start $corners
 
-# Note where every cell stands and its size, to find what the change moves; a flavour swap keeps both
+# Note where every cell stands and its size, and what every net connects, to find what the change moves or
+# reconnects; a flavour swap keeps both
 remove_fillers
 proc footprint {inst} {
   set master [$inst getMaster]
   return [list [$master getWidth] [$master getHeight] {*}[$inst getLocation] [$inst getOrient]]
 }
+proc connections {net} {
+  set pins [lmap iterm [$net getITerms] { $iterm getName }]
+  lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+  return [lsort $pins]
+}
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [footprint $inst]
+}
+set connected {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} { dict set connected [$net getName] [connections $net] }
 }
 global_route -start_incremental
 
@@ -130,19 +140,117 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Route every signal and clock net again on the updated guides. Rerouting only the changed nets, and then also
-# every net within 2 um of a change (12,831 nets), stopped twice on DRT-1231 at pins of untouched flops
-# (u_project.init_bias[72] D, u_param.u_depth_bias.entry[0][123] SE) and walked the whole block in every pass
-# anyway; a route of all wires on kept guides is what run b6 completed with no violation.
-set nets {}
+# Find the nets whose pins were added, removed or moved
+set reroute {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  dict set nets [$net getName] $net
+  set name [$net getName]
+  if {![dict exists $connected $name] || [dict get $connected $name] ne [connections $net]} {
+    dict set reroute $name $net
+  }
 }
-puts "eco: [dict size $changed] cells added, resized or moved, [dict size $nets] nets to route again"
+foreach name [dict keys $changed] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set reroute [$net getName] $net }
+  }
+}
+set changed_nets [dict size $reroute]
+
+# Take the wires of the nets that the router cut on one of their own pins as well. The router splits a wire
+# where it crosses a worker's edge and may end one half there with no extension; a later pass whose worker
+# ends on the same line then finds every access point of that pin outside it and stops (DRT-1231).
+proc cut_on_own_pin {net} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set ends {}
+  set cuts {}
+  set vias {}
+  set last {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+      set layer [[$decoder getLayer] getName]
+      set last {}
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      if {$op == $odb::dbWireDecoder_POINT} {
+        lassign [$decoder getPoint] x y
+      } else {
+        lassign [$decoder getPoint_ext] x y extension
+        if {$extension == 0} { lappend cuts [list $layer $x $y] }
+      }
+      if {$last ne {} && $last ne [list $x $y]} {
+        dict incr ends [list $layer {*}$last]
+        dict incr ends [list $layer $x $y]
+      }
+      set last [list $x $y]
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
+      set via [expr {$op == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+      lappend vias [list [[$via getBottomLayer] getName] {*}$last] [list [[$via getTopLayer] getName] {*}$last]
+      set layer [[$via getTopLayer] getName]
+    }
+  }
+
+  # A cut where two pieces meet without a via, on a pin shape of the net
+  foreach cut $cuts {
+    if {![dict exists $ends $cut] || [dict get $ends $cut] < 2 || $cut in $vias} continue
+    lassign $cut layer x y
+    foreach iterm [$net getITerms] {
+      foreach {shape_layer box} [join [$iterm getGeometries]] {
+        if {[$shape_layer getName] eq $layer && [$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [dict exists $reroute [$net getName]]} continue
+  if {[cut_on_own_pin $net]} {
+    dict set reroute [$net getName] $net
+    puts "eco: [$net getName] is cut on its own pin"
+  }
+}
+dict for {name net} $reroute {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: [dict size $changed] cells added, resized or moved, $changed_nets nets changed,\
+  [expr {[dict size $reroute] - $changed_nets}] cut on their own pin"
 global_route -end_incremental -congestion_report_file $out_dir/congestion_eco.rpt
-detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1
+if {[dict size $reroute] == 0} { puts "eco: no net to route again" }
+
+# Route the nets without wire on their guides. A pin that the router still finds without an access point
+# takes its net's wire too, and the route starts again; after three such tries every wire is routed again.
+set tries 0
+while {[dict size $reroute]} {
+  incr tries
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [lsort -unique [lmap {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] { set pin }]]
+  if {$message ne "DRT-1231" || $pins eq {}} { error "eco: detailed routing stopped with $message" }
+  puts "eco: try $tries stopped on DRT-1231 at [join $pins {, }]"
+  if {$tries > 3} { error "eco: detailed routing of every wire stopped with DRT-1231" }
+  if {$tries < 3} {
+    foreach pin $pins {
+      set index [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$index - 1}]]]
+      if {$inst eq "NULL"} { error "eco: no cell for pin $pin" }
+      set net [[$inst findITerm [string range $pin [expr {$index + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+  } else {
+    puts "eco: every wire routed again"
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+  }
+}
+puts "eco: detailed routing done after $tries tries"
 
 # Fill, connect the supplies, save the stage and extract it
 set fillers {}

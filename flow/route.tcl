@@ -26,13 +26,23 @@ if {$resume eq "detail"} {
   estimate_parasitics -global_routing
   report_corners global_route $corners
 
-  # Repair on global-route parasitics, then legalize and route the changed nets again. Detailed routing took
-  # 24 ps of FF hold slack from the worst endpoints of run b6 (+8.5 ps here, -15.2 ps extracted), so hold is
-  # repaired to a margin of 25 ps to leave the routed ECO only a few endpoints.
-  set hold_margin_ps 25
+  # Repair on global-route parasitics, then legalize and route the changed nets again. Hold is repaired to a
+  # margin of 10 ps, and to 25 ps at the registers that the stream inputs feed. Their clocks run 20 to 35 ps
+  # after the mean arrival that the input delays are referred to, and detailed routing took 24 ps of FF
+  # hold slack from them in run b6 (+8.5 ps here, -15.2 ps extracted). A margin of 25 ps everywhere would
+  # take 13,184 endpoints at FF, against 32 under 10 ps (run r7, clock tree on placement parasitics).
+  set hold_margin_ps 10
+  set stream_capture {}
+  foreach path [find_timing_paths -from [get_ports {ld_valid ld_data[*] res_ready}] -path_delay min \
+      -group_path_count 10000 -endpoint_path_count 1] {
+    lappend stream_capture {*}[get_pins -of_objects [[get_property $path endpoint] instance] -filter "lib_pin_name == CLK"]
+  }
+  puts "route: [llength $stream_capture] registers behind the stream inputs repaired to 25 ps of hold"
   repair_design
   repair_timing -setup -repair_tns 100 -max_passes 2000
+  set_clock_uncertainty -hold [expr {8 + 15}] $stream_capture
   repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20
+  unset_clock_uncertainty -hold $stream_capture
   global_route -start_incremental
   detailed_placement
   check_placement -verbose
