@@ -12,6 +12,7 @@ all: place
 # The flow's variables (FLOW_OUT, FINAL_DIR) must be known before the rules below name them
 -include flow/flow.mk
 -include flow/backend.mk
+-include flow/handoff.mk
 
 # regenerate the testbench cases from the reference model
 cases:
@@ -59,9 +60,10 @@ ir-sources: $(FINAL_DIR)/irb_top.odb
 # the project's own checks of the routed design
 project-checks: back-checks scan-shift fourstate
 
-# The project's checks and the sign-off run both run, and either failing fails the target
+# The project's checks, the hand-off check and the sign-off run all run, and any failing fails the target
 signoff: gds views ir-sources
 	status=0; $(MAKE) -k project-checks || status=1; \
+	$(MAKE) handoff-check || status=1; \
 	signoff run signoff/irb.toml -D flow=$(FLOW_OUT) -D final=$(FINAL_DIR) || status=1; \
 	exit $$status
 

@@ -1,48 +1,207 @@
 # Hand-off views
-# VIEW=abstract writes the LEF, netlist, SPEF and SDC copies; VIEW=ss or VIEW=ff writes that corner's Liberty.
+# VIEW=abstract writes the LEF, the netlist, both SPEF files and the SDC of each mode; VIEW=ss or ff writes that Liberty.
 source flow/common.tcl
 source flow/corners.tcl
 set final_dir [expr {[info exists ::env(FINAL_DIR)] ? $::env(FINAL_DIR) : "build/irb/final"}]
 set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/irb/views"}]
 file mkdir $views_dir
 set view $::env(VIEW)
+if {$view ni {abstract ss ff}} { error "views: VIEW must be abstract, ss or ff" }
+
+# Name the run in each view's header. Without VIEWS_RUN the run of the committed LEF is kept, so that a
+# rebuild of the same database writes the committed views again byte for byte. A new final database
+# therefore needs VIEWS_RUN, or its views carry the old run's name until the rebuilt check stops them.
+set run unnamed
+if {[info exists ::env(VIEWS_RUN)] && $::env(VIEWS_RUN) ne ""} {
+  set run $::env(VIEWS_RUN)
+} elseif {[file readable views/irb_top.lef]} {
+  set handle [open views/irb_top.lef]
+  regexp {final database of run (\S+)} [read $handle] -> run
+  close $handle
+}
+set origin "make views (flow/views.tcl) from the final database of run $run"
+puts "views: $view view of run $run from $final_dir"
+
+proc read_text {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+proc write_text {path text} {
+  set handle [open $path w]
+  puts -nonewline $handle $text
+  close $handle
+}
+
+# Die minus holes, as rectangles in database units: one slab per run of x, merged across equal slabs
+proc subtract_holes {box holes} {
+  lassign $box x0 y0 x1 y1
+  set xs [list $x0 $x1]
+  foreach hole $holes {
+    lassign $hole left bottom right top
+    lappend xs [expr {max($x0, $left)}] [expr {min($x1, $right)}]
+  }
+  set xs [lsort -integer -unique $xs]
+  set rects {}
+  set open_free {}
+  set open_start $x0
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    set left [lindex $xs $i]
+    set right [lindex $xs [expr {$i + 1}]]
+    set spans {}
+    foreach hole $holes {
+      lassign $hole hole_left hole_bottom hole_right hole_top
+      if {$hole_left <= $left && $hole_right >= $right} {
+        lappend spans [list [expr {max($y0, $hole_bottom)}] [expr {min($y1, $hole_top)}]]
+      }
+    }
+    set free {}
+    set y $y0
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span bottom top
+      if {$bottom > $y} { lappend free [list $y $bottom] }
+      set y [expr {max($y, $top)}]
+    }
+    if {$y < $y1} { lappend free [list $y $y1] }
+    if {$free ne $open_free} {
+      foreach span $open_free { lappend rects [list $open_start [lindex $span 0] $left [lindex $span 1]] }
+      set open_free $free
+      set open_start $left
+    }
+  }
+  foreach span $open_free { lappend rects [list $open_start [lindex $span 0] $x1 [lindex $span 1]] }
+  return $rects
+}
 
 if {$view eq "abstract"} {
   read_corners ss
   read_db $final_dir/irb_top.odb
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 
-  # Obstruct every layer that the block uses, leaving the pins open
-  write_abstract_lef -bloat_occupied_layers $views_dir/irb_top.lef
+  # Take the pins from the tool's abstract
+  set draft $out_dir/views_abstract_draft.lef
+  write_abstract_lef -bloat_occupied_layers $draft
+  set draft_text [read_text $draft]
+  set obs_at [string first "\n  OBS\n" $draft_text]
+  if {$obs_at < 0} { error "views: no OBS section in $draft" }
+  set pins_text [string range $draft_text 0 $obs_at]
 
-  # Copy the final extraction, the netlist and the constraints of both modes
-  file copy -force $out_dir/final.spef $views_dir/irb_top.spef
+  # Collect the pin shapes by layer. A signal pin's hole is wider than the pin along the edge by the
+  # kit's wide-metal spacing on M4 and M5, which the router applies to the obstruction (DRT-0073 with less).
+  # It is no wider and no deeper, because the block's own wires run on the next tracks and just inside the edge.
+  set clearance [expr {round(0.072 * $dbu)}]
+  set holes {}
+  set pin_count 0
+  set use SIGNAL
+  set layer ""
+  foreach line [split $pins_text "\n"] {
+    if {[regexp {^  PIN (\S+)} $line]} {
+      incr pin_count
+      set use SIGNAL
+    } elseif {[regexp {^\s+USE (\S+) ;} $line -> use]} {
+    } elseif {[regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
+    } elseif {[regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> left bottom right top]} {
+      set rect {}
+      foreach value [list $left $bottom $right $top] { lappend rect [expr {round($value * $dbu)}] }
+      if {$use eq "SIGNAL"} {
+        lassign $rect left bottom right top
+        if {$left == [$die xMin] || $right == [$die xMax]} {
+          set bottom [expr {max([$die yMin], $bottom - $clearance)}]
+          set top [expr {min([$die yMax], $top + $clearance)}]
+        }
+        if {$bottom == [$die yMin] || $top == [$die yMax]} {
+          set left [expr {max([$die xMin], $left - $clearance)}]
+          set right [expr {min([$die xMax], $right + $clearance)}]
+        }
+        set rect [list $left $bottom $right $top]
+      }
+      dict lappend holes $layer $rect
+    }
+  }
+  set bterm_count [llength [$block getBTerms]]
+  if {$pin_count != $bterm_count} { error "views: the abstract has $pin_count pins, the database $bterm_count" }
+
+  # Obstruct M1 to M7 over the whole die apart from the pins, and leave M8 and M9 to the NPU's grid
+  set obs "  OBS\n"
+  foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    set layer_holes [expr {[dict exists $holes $layer] ? [dict get $holes $layer] : {}}]
+    append obs "    LAYER $layer ;\n"
+    foreach rect [subtract_holes $die_box $layer_holes] {
+      lassign $rect left bottom right top
+      append obs [format "      RECT %.3f %.3f %.3f %.3f ;\n" \
+        [expr {double($left) / $dbu}] [expr {double($bottom) / $dbu}] [expr {double($right) / $dbu}] [expr {double($top) / $dbu}]]
+    }
+  }
+  append obs "  END\nEND irb_top\n\nEND LIBRARY\n"
+  write_text $views_dir/irb_top.lef "# irb_top abstract, written by $origin\n$pins_text$obs"
+  puts "views: wrote $views_dir/irb_top.lef with $pin_count pins"
+
+  # Copy the final extraction for each corner, the netlist and the constraints of both modes. The kit
+  # ships one set of extraction rules, which sign-off uses at SS and FF alike, so both files hold it.
+  foreach corner {ss ff} {
+    file copy -force $out_dir/final.spef $views_dir/irb_top_$corner.spef
+  }
   file copy -force $final_dir/irb_top.v $views_dir/irb_top.v
   file copy -force constraints/func.sdc $views_dir/irb_top_func.sdc
   file copy -force constraints/shift.sdc $views_dir/irb_top_shift.sdc
-  puts "views: wrote the LEF, SPEF, netlist and SDC into $views_dir"
+  puts "views: wrote the SS and FF SPEF, the netlist and both SDC files into $views_dir"
   exit
 }
 
 # One corner a session, or the fast view takes the slow clock-to-output
-if {$view ni {ss ff}} { error "views: VIEW must be abstract, ss or ff" }
 read_corners $view
 read_db $final_dir/irb_top.odb
 
-# Drop the clock ports' driving cell, which would count into every arc of the model
-set handle [open constraints/func.sdc]
-set text [read $handle]
-close $handle
-set replaced [regsub {(set_driving_cell [^\n]*)\[all_inputs\]} $text {\1[all_inputs -no_clocks]} text]
-if {$replaced != 1} { error "views: found no set_driving_cell on all inputs in constraints/func.sdc" }
+# Drop the boundary driving cell. The NPU's own drivers time the input arcs, and on the clock ports
+# a driver would count into every arc of the model.
+set text [read_text constraints/func.sdc]
+set replaced [regsub {\nset_driving_cell [^\n]*\n} $text "\n" text]
+if {$replaced != 1} { error "views: found no set_driving_cell in constraints/func.sdc" }
 set model_sdc $out_dir/views_func_$view.sdc
-set handle [open $model_sdc w]
-puts -nonewline $handle $text
-close $handle
+write_text $model_sdc $text
 
 # Read the parasitics again after the constraints, whose loads would otherwise be timed wrongly
-read_spef $views_dir/irb_top.spef
+set spef $views_dir/irb_top_$view.spef
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc $model_sdc
-read_spef $views_dir/irb_top.spef
-write_timing_model -library_name irb_top_$view -cell_name irb_top $views_dir/irb_top_$view.lib
-puts "views: wrote $views_dir/irb_top_$view.lib"
+read_spef $spef
+set library $views_dir/irb_top_$view.lib
+write_timing_model -library_name irb_top_$view -cell_name irb_top $library
+set label [string toupper $view]
+write_text $library "/* irb_top timing model at $label, written by $origin */\n[read_text $library]"
+puts "views: wrote $library"
+
+# Report the clock insertion that the model's arcs contain, from the pin with an ideal edge as the model has it
+source flow/stream.tcl
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+set stream {}
+foreach pin [stream_clock_pins] { dict set stream [get_full_name $pin] 1 }
+set groups {}
+foreach clock {core_clk apb_pclk} {
+  dict for {pin times} [dict get $latencies $clock] {
+    set time [expr {1e12 * [lindex [dict values $times] 0]}]
+    dict lappend groups $clock $time
+    if {[dict exists $stream [get_full_name $pin]]} { dict lappend groups stream $time }
+  }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set times [::clock_arrival::at_vertex [lindex [[get_pins "[$inst getName]/clk"] vertices] 0] rise]
+  dict lappend groups macros [expr {1e12 * [lindex [dict values [dict get $times core_clk]] 0]}]
+}
+set report "# irb_top clock insertion at $label in ps, from the clock pin with an ideal edge, written by $origin\n"
+append report "# group pins min mean max\n"
+foreach {group name} {core_clk "core_clk registers" stream "stream port registers" macros "core_clk macros" apb_pclk "apb_pclk registers"} {
+  set values [dict get $groups $group]
+  set line [format "%-22s %6d %7.1f %7.1f %7.1f" [string map {" " _} $name] [llength $values] [tcl::mathfunc::min {*}$values] \
+    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+  append report "$line\n"
+  puts "views: $label $line"
+}
+write_text $views_dir/irb_top_${view}_clock.rpt $report
+puts "views: wrote $views_dir/irb_top_${view}_clock.rpt"

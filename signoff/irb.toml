@@ -37,6 +37,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement, and scan_out is tied low in the RTL"
 
+# hand-off views committed by scripts/commit_views.sh, against those that make views has just built
+[[rebuilt]]
+committed = "views/irb_top.lef"
+built = "build/irb/views/irb_top.lef"
+
+[[rebuilt]]
+committed = "views/irb_top_ss.lib"
+built = "build/irb/views/irb_top_ss.lib"
+
+[[rebuilt]]
+committed = "views/irb_top_ff.lib"
+built = "build/irb/views/irb_top_ff.lib"
+
 # coverage exclusions
 [[coverage.exclude]]
 module = "irb_param_port"
