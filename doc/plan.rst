@@ -784,7 +784,11 @@ Script                              Check
 ==================================  ===============================================================
 
 ``scripts/scan_shift.sh`` shifts a pattern through all 16 chains of a netlist in Icarus and
-compares what comes out of each ``scan_out`` pin.
+compares what comes out of each ``scan_out`` pin. ``scripts/handoff_check.tcl`` reads only the
+hand-off views, as the NPU's tools would, and is described in the Bonette-IRB integration notes.
+
+The block is one flat level with no hardened partition inside it, so there is no hierarchy to time
+flat. Sign-off's timing of the routed block is its flat timing.
 
 ``signoff`` judges the rest: the bench on RTL and netlists with coverage and mutants, equivalence,
 clock-domain crossings, setup and hold in ``func`` and ``shift`` at SS and FF with extracted
