@@ -651,6 +651,11 @@ is the spread of the estimate's offset, within the 15 ps on either side of the t
 routing, the trim moves any leaf still outside the window (held 2 ps inside 320 ps, 350 ps and the
 port-skew bound) by the flavour of its last buffer, on extracted parasitics.
 
+In run r7 the root stage raised the register mean from 316.7 to 335.6 ps on the estimate, and the
+final database has the mean register arrival at 312.6 ps at SS, 23 ps earlier than estimated, with
+the stream registers at 322.2 to 348.0 ps and every register within 348.0 ps. The window above the
+mean is then 357.1 ps, so the rule's 350 ps binds, as derived.
+
 Hold before routing
 ~~~~~~~~~~~~~~~~~~~
 
@@ -680,7 +685,10 @@ Three stages follow detailed routing, each timed on extracted parasitics rather 
    A net whose wire the router had cut on one of its own pins is routed again with them, since a
    later pass finds that pin without an access point (DRT-1231). Should the router still stop on
    DRT-1231, the named pins' nets lose their wires and the route starts again, and after a third
-   stop every wire is routed again on the kept guides (run e2: six passes, 100 minutes, 33 GB).
+   stop every wire is routed again on the kept guides. In run r7 the 892 changed nets and 10 cut
+   nets were routed in five passes and 61 minutes on 8 threads, with no DRT-1231 stop. The first
+   two passes still visit every worker of the block (29 and 27 minutes), so an ECO costs about an
+   hour however small it is, against 100 minutes for the full reroute of run e2.
 #. The routed result is extracted again.
 #. ``flow/trim.tcl`` mends what routing moved, by flavour alone. A flavour swap keeps the
    footprint and the wires, so the timing it sees is the routed timing. It swaps the stream delay
@@ -692,13 +700,14 @@ Three stages follow detailed routing, each timed on extracted parasitics rather 
    hold from -6.4 to +0.1 ps with 10 swaps, and the stream registers from 317.3 - 345.3 ps to 321.7 -
    338.7 ps with 7 more.
 
-What a flavour cannot mend needs another routed ECO: a pin whose slew comes from a long wire, and
-a stream leaf that is late even at SLVT (run e2 left three of the first and one of the second; see
-the README).
+In run r7 the trim made one stream delay buffer SLVT (its register had come out 4.8 ps late) and
+one flop RVT, and ended at +1.4 ps of SS setup and +3.4 ps of FF hold with the stream registers at
+322.2 to 348.0 ps. What a flavour cannot mend needs another routed ECO: a pin whose slew comes from
+a long wire, and a stream leaf that is late even at SLVT. Run r7 had neither.
 
 LVT is the default flavour and provides the flops. Synthesis maps in LVT alone, and the resizer
-swaps a cell to SLVT only where timing needs it. SLVT stays under 35% of cells (0.76% in the
-final design of run e2).
+swaps a cell to SLVT only where timing needs it. SLVT stays under 35% of cells (0.75% in the
+final design of run r7).
 
 IR drop
 -------

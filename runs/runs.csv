@@ -24,3 +24,8 @@ s2,sign-off (unfinished),13.2,0.0,-13.0,,0,,,40894.3,s2_full_signoff_run.rst
 e2,routed ECO and trim,7.4,0.0,0.1,0,0,84224,12034,40894.3,e2_routed_eco_full_route.rst
 s3,sign-off,7.4,0.0,0.05,0,0,84224,12034,40894.3,s3_signoff_run.rst
 e3,ECO placed (routing stopped),13.2,0.0,10.0,,,,,40894.3,e3_tie_split_and_repeaters.rst
+r7,detailed placement,7.3,0.0,11.0,,,77427,,40894.3,r7_closure_run.rst
+r7,global route repaired,-1.7,0.0,10.0,0,,,,40894.3,r7_closure_run.rst
+r7,detailed route,1.9,0.0,-1.9,0,0,,,40894.3,r7_closure_run.rst
+r7,routed ECO and trim,1.4,0.0,3.4,0,0,84212,12022.3,40894.3,r7_closure_run.rst
+s4,sign-off,1.4,0.0,3.4,0,0,84212,12022.3,40894.3,r7_closure_run.rst

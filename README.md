@@ -7,97 +7,110 @@ lanes and a four-slot line buffer. It is hardened as one flat ASAP7 macro, `irb_
 SRAM macros, a 1.125 GHz core clock and a 200 MHz APB clock, so that an NPU can place four copies
 untouched.
 
-![Final layout of run e2](doc/irb_layout.png)
+![Final layout of run r7](doc/irb_layout.png)
 
-The picture shows the cells of the final database of run e2, with fill and decap left out (drawn by
+The picture shows the cells of the final database of run r7, with fill and decap left out (drawn by
 `flow/picture.tcl` and `flow/picture.py`): the eight macros along the north edge in face-to-face
 pairs, flops in orange, logic in blue and buffers in green in the band below them, the streams'
 pins on the south edge and APB, clocks, resets and scan on the west edge.
 
-**Status: not signed off.** The RTL is frozen and the block is routed, repaired by a routed ECO and
-trimmed (run e2). The whole sign-off run s3 on that database ends SIGNOFF OPEN: every check passes
-but two, and both of those misses are in `signoff/pending`. Three data pins are over the 320 ps slew
-limit (worst 393.6 ps), and five stream port registers lie up to 2.1 ps beyond sign-off's port-skew
-bound at SS. Setup, hold, clock-pin slew, port buffers, IR drop, DRC, LVS, equivalence and the
-gate-level bench pass, and so do the project's checks, the stream-latency rule among them.
+**Status: signed off.** The whole sign-off run s4 on the final database of run r7 ends SIGNOFF PASS
+(29 checks pass, 5 have nothing to judge) with `signoff/pending` empty, and the project's checks
+and the hand-off check pass on the same database. Run r7 built the block from synthesis on the
+1.4:1 die with the scripts of commit `6303791`, and its views and IR feed points are those of
+commit `8ca7134`. The release run, one `make signoff` from a clean checkout, has not been made yet.
 
 **RTL freeze.** The RTL is frozen at commit `ebf171e`. Later RTL changes need a reason from a
-report, a review or a failing test. The outline, sized at 54% utilization from the scan netlist of
-the frozen RTL (run r6), is a 1.4:1 rectangle with its long side south:
+report, a review or a failing test. The outline was sized at RTL freeze at 54% utilization from the
+scan netlist (run r6), and the die that the NPU places is a 1.4:1 rectangle with its long side
+south:
 
 | Outline | Width | Height | Area |
 |---|---|---|---|
-| Die | 243.594 um | 175.230 um | 42,685.0 um2 |
+| Die (LEF SIZE) | 245.322 um | 175.230 um | 42,987.8 um2 |
 | Core | 239.274 um | 170.910 um | 40,894.3 um2 |
 
 ## Targets and results
 
-Figures come from the RTL of commit `ebf171e` and the scripts of commit `1e22f25`, and each names
-the run that made it. `flow/eco.tcl` has changed since (see the open items), so `make` now builds
-the database of run e3, not that of run e2. Runs are recorded in `runs/`, and `runs/signoff.csv`
-holds the figures of sign-off run s3.
+Figures come from the RTL of commit `ebf171e`, the scripts of commit `6303791` and the views of
+commit `8ca7134`, and each names the run that made it: run r7 is the flow from synthesis to the
+final database and run s4 the sign-off run on it. Runs are recorded in `runs/`, and
+`runs/signoff.csv` holds the figures of run s4.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained workload | at most 310 cycles per output pixel | 297 (304,110 cycles for 1,024 pixels) | s3, CI |
-| Expanded-channel lanes | 2, 4 or 8 | 4 | s3 |
-| Bench | every run passes, bit-exact | 12 of 12 runs pass | s3, CI |
-| Coverage | 90% of lines and branches | 100% and 100% | s3, CI |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | s3, CI |
-| Gate-level bench | passes on the synthesized and final netlists | 24 of 24 items | s3 |
-| Core clock at SS, setup | 889 ps, slack at least 0 | +7.4 ps, met in every mode and corner | s3 |
-| Hold at SS, TT and FF | slack at least 0 | +20.4 ps at SS, +12.2 ps at TT, +0.05 ps at FF | s3 |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | 3 pins over the 320 ps slew limit, worst 393.6 ps at SS (open) | s3 |
-| Port buffers | a buffer at every port that switches | met | s3 |
-| Clock-pin slew at TT | at most 60 ps | 45.9 ps | s3 |
-| Port skew | within 5% of the period of the mean arrival | 46.5 ps against 44.45 ps at SS (open); 39.9 ps at TT, 38.0 ps at FF | s3 |
-| Core clock insertion at SS | at most 350 ps | 321.7 to 338.7 ps to stream registers, 282.2 to 290.7 ps to macros, every sink within 350 ps (extracted) | e2 |
-| Stream port registers | 320 to 350 ps (stream-latency rule) | 321.7 to 338.7 ps | e2 |
-| Cells | about 50,000 (estimate), at most 100,000 | 79,287 synthesized, 84,224 placed in the final database (sign-off's count) | s3 |
-| Utilization | 54% at the floorplan | 53.97% at the floorplan, 55.52% final | r6, s3 |
-| SLVT share | at most 35% of cells | 0.76% | e2 |
-| Routing | no violation, nothing above M7 | 0 violations, 546,838 um of wire on M2 to M7 | e2, s3 |
-| Static IR drop | 2% for the block | VDD 5.25 mV (0.83%), VSS 4.38 mV (0.70%), sources at the M8 crossings | s3 |
-| Power at SS, workload | recorded | 79.04 mW, 2.12 mW of it leakage | s3 |
-| DRC, LVS, antennas | clean | DRC passes (90 of 450 windows drawn), LVS passes, the kit has no antenna rules | s3 |
-| Scan | 16 chains, every flop on a chain | 12,387 flops, shift simulation passes on the final netlist | e2 (`scripts/scan_shift.sh`) |
-| Four-state reset | no control output unknown after reset | passes on the synthesized netlist | e2 |
+| Throughput, sustained workload | at most 310 cycles per output pixel | 297 (304,110 cycles for 1,024 pixels) | s4, CI |
+| Expanded-channel lanes | 2, 4 or 8 | 4 | s4 |
+| Outline | 1.4:1, long side south, 42,980 to 42,995 um2 | 245.322 x 175.230 um, 42,987.8 um2, 1.400:1 | r7, s4 |
+| Bench | every run passes, bit-exact | 12 of 12 runs pass | s4, CI |
+| Coverage | 90% of lines and branches | 100% and 100% | s4, CI |
+| Mutants | 85% caught (26 of 30), 70% in control (14 of 20) | 28 of 30, 20 of 20 | s4, CI |
+| Gate-level bench | passes on the synthesized and final netlists | 24 of 24 items | s4 |
+| Equivalence | final netlist equal to the synthesized netlist and the RTL | 12,378 registers and 101 outputs proved | s4 |
+| Core clock at SS, setup | 889 ps, slack at least 0 | +1.4 ps, met in every mode and corner | s4 |
+| Hold at SS, TT and FF | slack at least 0 | +14.1 ps at SS, +15.9 ps at TT, +3.4 ps at FF | s4 |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | worst slew 298.2 ps against 320 ps, no pin over | s4 |
+| Clock-pin slew at TT | at most 60 ps | 47.8 ps | s4 |
+| Port skew | within 5% of the period of the mean arrival | 35.5 ps at SS, 26.6 ps at TT, 23.3 ps at FF, against 44.45 ps | s4 |
+| Core clock insertion at SS | at most 350 ps | registers 275.5 to 348.0 ps, macros 301.7 to 310.8 ps (extracted) | r7 (`scripts/insertion_delay.tcl`) |
+| Stream port registers | 320 to 350 ps (stream-latency rule) | 322.2 to 348.0 ps | r7 (`scripts/insertion_delay.tcl`) |
+| Cells | about 50,000 (estimate), at most 100,000 | 79,043 synthesized, 84,212 in the final database (73,357 without buffers and ties) | s4 |
+| Utilization | 54% at the floorplan | 53.88% at the floorplan, 55.49% final | r7 |
+| SLVT share | at most 35% of cells | 0.75% | r7 |
+| Routing | no violation, nothing above M7 | 0 violations, 548,910 um of wire on M2 to M7 | r7, s4 |
+| Static IR drop | 2% for the block | VDD 5.94 mV (0.94%), VSS 5.53 mV (0.88%), sources at the M8 crossings (estimate, typical-only SRAM power) | s4 |
+| Power at SS, workload | recorded | 78.92 mW (estimate, typical-only SRAM power) | s4 |
+| DRC, LVS, antennas | clean | DRC passes (90 of 450 windows drawn), LVS passes, the kit has no antenna rules | s4 |
+| Scan | 16 chains, every flop on a chain | 12,378 flops, shift simulation passes on the final netlist | r7 (`scripts/scan_shift.sh`) |
+| Four-state reset | no control output unknown after reset | passes on the synthesized netlist | r7 (`scripts/fourstate.sh`) |
+| Hand-off views | LEF, SS and FF Liberty that four copies can be placed from untouched | `scripts/handoff_check.tcl` passes on the views of run r7 | r7 |
 
 ## What is closed and what is open
 
 Closed: the specification, reference model and cases; the RTL at full size, now frozen; the
 testbench with all twelve runs, coverage and mutants; the constraints by mode; the flow from
-synthesis through scan, placement, the clock tree, routing, the routed ECO, the flavour trim, fill,
-GDS and hand-off views; the CI flow and its floorplan and scan check; the scan shift and four-state
-checks, each seen to fail on a bad input; static IR drop at the M8 crossing points; DRC and LVS;
-setup and hold in every mode and corner; the stream-latency rule; clock-pin slew and port buffers.
+synthesis through scan, placement, the clock tree, routing, the routed ECO with incremental routing,
+the flavour trim, fill, GDS and hand-off views; the CI flow and its floorplan and scan check; the
+scan shift, four-state and hand-off checks, each seen to fail on a bad input; the 1.4:1 die; every
+miss of run e2 fixed at the stage that causes it (tie cells and constant flops at synthesis, scan
+port buffers at stitching, slew margin at placement, the stream window in the clock tree, hold
+margin before routing); static IR drop at the M8 crossing points; DRC and LVS; setup and hold in
+every mode and corner; the stream-latency rule, clock-pin slew, port buffers and port skew.
 
 Open:
 
-- The two misses in `signoff/pending`:
-  - Slew at three pins. Two are D pins of constant flops in two requantizers
-    (`u_expand.u_requant.raised[7]`, `half_step[31]`): synthesis maps every constant to one tie
-    cell (`hilomap -singleton`), and no later stage splits it, so one TIELO drives ten loads across
-    the block over long wires. The third is the scan-enable pin of `u_load`'s clock gate, about
-    120 um from the buffer that drives it. A flavour cannot mend a wire. Since run s3,
-    `flow/eco.tcl` gives each constant load a tie cell of its own (`repair_tie_fanout`) and puts
-    a buffer halfway along any branch whose far pins come over 300 ps. Run e3 of that ECO was stopped
-    at the start of detailed routing, for lack of time, so its effect is not yet measured.
-  - Port skew at SS: the five stream registers behind the ECO's delay buffer on clock leaf 0
-    (`u_load.write_data[1]`, `[64]`, `[65]`, `[66]`, `[72]`) lie at 337.2 to 338.7 ps against a
-    bound of 336.6 ps (the mean 292.2 ps plus 5% of the period). The buffer and the leaf driver
-    above it are already SLVT. The next routed ECO moves these registers onto a nearby stream leaf
-    that lies inside the window, or gives them a smaller delay buffer.
-- Each routed ECO costs a full detailed route (about 100 minutes and 33 GB on 8 threads), so the
-  router must run alone on a 48 GB machine.
+- The release run (issue of the hand-off): `make signoff` from a clean checkout with an empty
+  build folder, alone on the machine, and then `signoff run signoff/irb.toml --release`. The views
+  in `views/` and every figure above come from run r7, which was built stage by stage in one
+  checkout (two route attempts, see its record), not from one `make signoff`.
+- Slack is thin at the corners that bind: SS setup +1.4 ps and FF hold +3.4 ps (run s4). Both are
+  within sign-off's bars, but flat timing at the NPU can read hold inside a block a few ps worse
+  than the block alone, so the NPU's flat timing must confirm FF hold at the block's scan and
+  input paths.
+- The incremental route of the ECO still visits every worker in its first two passes (29 and 27
+  minutes of its 61 in run r7). The cause given for the DRT-1231 stops of run e1 (a wire cut on its
+  own pin at a worker's edge) fits what was seen but is not proven, because no run left the 10 such
+  nets of run r7 out.
 - Two mutants survive within the bars. One is equivalent: at stride 1 the changed constant makes
   `reach_rows` one larger, and it is never below the input rows either way, so `rows_used` is the
-  same for every register value (a scratch script checked all 8,192). The other makes the project unit read
-  the residual memory about every other cycle, which changes no port (every run matches the RTL
-  cycle for cycle). Only a check inside the design would see it, which the bench rules out.
+  same for every register value (a scratch script checked all 8,192). The other holds the residual
+  fetch condition at `rtl/irb_project.sv:146` at 1, so that the project unit reads the residual
+  memory about every other cycle even with the residual off (4,096 reads against 84,047 on the
+  workload). It changes nothing that the interface constrains: results, `res_valid`, `irq`, APB,
+  throughput (297 cycles per pixel, 304,110 cycles on both) and block completion are identical over
+  1,015 pairs of runs (the 12 bench runs, 432 residual shapes and 567 one-column shapes under 27
+  traffic patterns). Only `ld_ready` edges move, by 1 or 2 cycles, in 79 of the one-column residual
+  blocks held back by `res_ready`, and the interface leaves `ld_ready` timing free. No test from the
+  specification can see it.
+- The RTL assertion in `rtl/irb_top.sv` that in the sustained shape project waits for depthwise
+  only on a pixel that depthwise could not start for lack of rows fires on the frozen RTL for legal
+  32-128-32 blocks with one output column (2x13 with `pad_left` and `pad_top`, 2x14 with
+  `pad_left`, `pad_top` and `pad_bottom`, 1x11 with `pad_left`, `pad_right` and `pad_top`), at about
+  1,110 ns. Results are correct; the assertion states a performance property that those shapes do
+  not have, and the bench does not run them.
 - A white-box probe saw the residual fetch read one word past a block's end when `pad_bottom` is
-  0, from a slot that the load unit did not write for that block. The word is never used, but the read is not in the
-  plan's count of memory accesses.
+  0, from a slot that the load unit did not write for that block. The word is never used, but the
+  read is not in the plan's count of memory accesses.
 - The bench has the most runs that sign-off takes (12), so a new case must join an existing run.
 - LANES stays at 4 although 2 would come nearer the 50,000-cell estimate, because 2 lanes would
   take about 594 cycles per pixel against the 310 limit (see the plan, section Lane count).
@@ -113,8 +126,9 @@ Open:
 | `tests/cases/` | Stimulus and expected result beats, generated by `model/gen_cases.py` |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make rules |
-| `scripts/` | Project checks that `signoff` does not make |
+| `scripts/` | Project checks that `signoff` does not make, and the hand-off check |
 | `signoff/` | Sign-off configuration, locked limits, IR feed points and the pending list |
+| `views/` | Hand-off LEF and SS and FF Liberty of the final database, written by `make views` |
 | `doc/` | Interface specification, plan, integration notes and design review |
 | `runs/` | Table of runs, a record of each run that decided something, and the sign-off figures |
 
@@ -124,7 +138,7 @@ The test command is `.ci/run`. It installs what it needs and runs `make ci`: the
 self-check and a comparison of the committed cases with the model, then side by side
 `signoff run signoff/irb.toml --only lock,design,bench,coverage,mutants` and the flow through global
 placement, followed by `signoff run --early` on the placed database and the floorplan and scan
-check. It takes about 20 minutes.
+check. It takes about 12 minutes.
 
 | Target | What it does |
 |---|---|
@@ -136,12 +150,14 @@ check. It takes about 20 minutes.
 | `make eco`, `make trim` | The ECO on the routed database, then the flavour trim that writes `build/irb/final/` |
 | `make gds`, `make views` | GDS and the hand-off views (LEF, SS and FF Liberty, netlist, SPEF, SDC) |
 | `make fourstate`, `make scan-shift`, `make back-checks` | The project's own checks |
+| `make handoff-check` | The hand-off check of the views |
 | `make ci` | Everything that CI runs |
-| `make signoff` | The whole flow to GDS, the project's checks and a full `signoff run` |
+| `make signoff` | The whole flow to GDS and views, the project's checks, the hand-off check and a full `signoff run` |
 
 `build/` is not committed. Every stage restarts when the content of its inputs changes, so a new
 checkout over a kept build folder rebuilds nothing that is current. The detailed router needs
-about 33 GB, so it must not share a 48 GB machine with a sign-off run.
+about 33 GB, so it must not share a 48 GB machine with a sign-off run. From an empty build folder,
+`make signoff` takes about five hours on 8 threads, most of it in the two detailed routes.
 
 ## Tools
 
