@@ -112,10 +112,35 @@ Feed points                 M8 bands wholly inside the copy             M8 centr
 Pin table check             table lines only                            table and its header naming the run
 ==========================  ==========================================  ==========================================
 
+Final views of run r7
+---------------------
+
+``make handoff-check`` on the views of run r7 (``build/irb/views/``, the same files as ``views/`` of
+commit ``8ca7134``) ended ``HANDOFF PASS``. Lines from its logs::
+
+    PASS handoff outline: SIZE 245.322 x 175.230 um, 42987.8 um2 against the locked 42980 to 42995 um2
+    PASS handoff south order: 196 pins in the specified order
+    PASS handoff west order: 119 pins in the specified order
+    PASS handoff M8 and M9: 0 shapes above M7
+    PASS handoff overlap: 0 overlapping pairs
+    PASS handoff pin reach: 1260 pins routed to the region's south edge, 0 without a wire, 0 rule markers (see npu_region_drc.rpt)
+    PASS handoff u_irb0 feed points: 337 feed points in irb.sources.toml, 0 not at an M8 crossing, 0 crossings not among them
+    PASS handoff model SS stream_in setup: model 86.3 ps, block's own 23.9 ps, model minus block +62.4 ps
+    PASS handoff model SS stream_out setup: model 230.3 ps, block's own 223.2 ps, model minus block +7.1 ps
+    PASS handoff model FF stream_in hold: model 41.3 ps, block's own 14.1 ps, model minus block +27.2 ps
+    PASS handoff model FF apb_in hold: model 17.6 ps, block's own 9.8 ps, model minus block +7.8 ps
+    PASS pin_table: the table in doc/integration.rst equals build/irb/views/irb_top.lef (run r7)
+    HANDOFF PASS
+
+The models are more optimistic than the block's own timing in every group, by +3.3 to +62.4 ps, and
+most at the stream inputs. As on the development views, the difference is the on-chip variation
+that ``write_timing_model`` leaves out. An NPU that times the block from these models therefore
+sees up to 62 ps more slack at the stream input ports than the block has, and must keep that
+margin itself or time the block flat.
+
 Not done
 --------
 
-Nothing here ran on a routed database, so no figure of this record describes the block. ``make
-views`` and ``make handoff-check`` on the final database, ``scripts/commit_views.sh``, the pin table
-from the final LEF and sign-off's rebuilt check are still to run. The hand-off check has not been
-run on the views of run e2.
+The sections before "Final views of run r7" ran on development views of an unrouted database, so
+their figures do not describe the block. The views themselves still leave the on-chip variation
+out of the Liberty models.

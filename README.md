@@ -87,6 +87,10 @@ Open:
   within sign-off's bars, but flat timing at the NPU can read hold inside a block a few ps worse
   than the block alone, so the NPU's flat timing must confirm FF hold at the block's scan and
   input paths.
+- The Liberty models in `views/` leave out the on-chip variation that the block's own timing
+  carries, so they show +3.3 to +62.4 ps more slack than the block has, most at the stream inputs
+  at SS (hand-off check on the views of run r7, `runs/h1_handoff_check.rst`). An NPU that times the
+  block from them must keep that margin itself or time the block flat.
 - The incremental route of the ECO still visits every worker in its first two passes (29 and 27
   minutes of its 61 in run r7). The cause given for the DRT-1231 stops of run e1 (a wire cut on its
   own pin at a worker's edge) fits what was seen but is not proven, because no run left the 10 such
