@@ -9,9 +9,11 @@ reading of the corrected plan. Bench runs are named as the testbench names them 
 The status of the RTL rows is that of commit 0cfe62c, and the layout rows give their run. All
 twelve bench runs pass on its RTL, with every RTL assertion enabled, 100% of lines and branches
 covered, 28 of 30 mutants caught and 20 of 20 control mutants caught. Two coverage exclusions carry
-their reasons in the sign-off configuration. Floorplan figures are those of runs r5 and r6, and the
-floorplan check passed on the same outline in CI run ci6. Clock tree, routing and IR drop are from
-run b6 and its sign-off runs s1 and s2.
+their reasons in the sign-off configuration. Sign-off run s4 gave the same figures on the RTL frozen
+at commit ebf171e. Floorplan, clock tree, routing and IR drop are those of run r7, a build from
+synthesis on the 245.322 x 175.230 um die with a routed ECO and trim, and of its whole sign-off run
+s4, which ended with SIGNOFF PASS. The CI floorplan check passed on the same outline and scripts in a
+clean clone of commit ea44ba6.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +32,9 @@ run b6 and its sign-off runs s1 and s2.
      - The outline is sized from the LEF macro sizes with taps included, about 226 x 162 um until
        the first synthesis gives the cell area.
      - Floorplan script, ``scripts/check_floorplan.tcl`` (utilization)
-     - Passed. Sized from the scan netlist with taps counted, 53.97% at the floorplan (run
-       r5). The check passed in run ci6.
+     - Met. 53.88% at the floorplan and 55.49% in the final database (run r7), where the project's
+       utilization check passed. The CI floorplan check passed at 53.88% in a clean clone of commit
+       ea44ba6.
    * - DR-2
      - serious
      - Eight macros with four fixed 20 um channels need 213.8 um of width. A smaller cell area
@@ -39,8 +42,9 @@ run b6 and its sign-off runs s1 and s2.
      - The channel width follows from the core width with a 14 um minimum, so the row needs a core
        of at least 189.8 um. Below that the floorplan script stops and the floorplan is reopened.
      - Floorplan script, ``scripts/check_floorplan.tcl`` (channels)
-     - Passed. Channels of 26.38 um (run r5), at least 14 um in the check of run ci6. The
-       check failed on a 9 um channel (run r3).
+     - Met. Channels of 26.352 um at the floorplan of run r7. The CI check passed on 26.352 um
+       channels (at least 14 um) in a clean clone of commit ea44ba6, and failed on a 9 um channel
+       (run r3).
    * - DR-3
      - serious
      - The block took the whole 3% IR drop from the M8 crossings, but the NPU grid's own drop adds to
@@ -48,8 +52,9 @@ run b6 and its sign-off runs s1 and s2.
      - The block keeps 2% and the NPU grid 1%. The Bonette-IRB integration notes state the split
        and the M8 strap pitch that the analysis assumes.
      - ``signoff`` IR check with sources at the M8 crossings
-     - Passed. 5.25 mV (0.83%) worst static drop on the routed design with sources at the
-       M8 crossings (runs s1 and s2), against the block's 2%.
+     - Passed in sign-off run s4 on the final database of run r7, with sources at the 337 M8
+       crossings: VDD 5.94 mV (0.94%) and VSS 5.53 mV (0.88%), against the block's 2%. The
+       macros' power rests on their typical-only models, so both figures are estimates.
    * - DR-4
      - minor
      - A line-buffer read needs the bank rotation, group slice and padding mask (a 16:1 select and an
@@ -58,24 +63,31 @@ run b6 and its sign-off runs s1 and s2.
      - The select and mask sit ahead of the read register on line-buffer reads only, about 590 ps of
        889.
      - Placed timing at SS, then ``signoff`` timing, worst line-buffer path
-     - Passed at placement. The worst line-buffer read arrives at 535 ps with 279 ps of slack
-       (run r5). Routed timing pending.
+     - Passed at placement, where the worst line-buffer read arrives at 535 ps with 279 ps of
+       slack (run r5). Routed timing is covered by the slack check of sign-off run s4 on run r7,
+       which passed in both modes at SS, TT and FF with a worst setup slack of +1.4 ps at SS (a
+       write into ``u_res``). In its SS timing every line-buffer read register
+       (``u_depthwise.window_c``) has at least 150.9 ps of setup slack. Paths from the macros rest
+       on their typical-only models and are estimates.
    * - DR-5
      - minor
      - The core clock pin at the middle of the west edge (y 79 um) lands on the back of ``u_wexp``
        (y 74 to 158 um).
      - Every west pin is below the macro row, with ``core_clk`` at the top of the logic band.
      - Floorplan script, ``scripts/check_floorplan.tcl`` (west pins)
-     - Passed. ``core_clk`` at 86.0 um, macro row from 89.0 um (run r5). The pin check passed
-       in run ci6 and failed on a moved ``core_clk`` (run r3).
+     - Met. ``core_clk`` at 86.0 um, macro row from 89.0 um (run r7). The hand-off check on the
+       LEF of run r7 passed its west-edge items. The CI pin check passed in a clean clone of commit
+       ea44ba6 and failed on a moved ``core_clk`` (run r3).
    * - DR-6
      - serious
      - The clock gate of an idle unit stays shut through a synchronous reset, so its control
        registers keep their power-up values and the first block gives shifted results.
      - Every clock-gate enable is ORed with the synchronized reset of its domain.
      - ``signoff`` gate simulation, ``core_reset`` (reset between blocks with every unit idle)
-     - Passed in ``core_reset``, including the reset between idle blocks. Gate simulation not
-       yet run.
+     - Passed in ``core_reset``, including the reset between idle blocks. The gate simulation of
+       sign-off run s4 passed 24 of 24 items, with all twelve bench runs (``core_reset`` among
+       them) on the synthesized and the final netlists of run r7, each from four starting states
+       (three seeds and all ones).
    * - DR-7
      - serious
      - At stride 2, input row 7 waits for a residual slot that only output row 3 frees, and output
@@ -173,11 +185,11 @@ run b6 and its sign-off runs s1 and s2.
      - The stream-latency rule: stream port registers at 320 to 350 ps of insertion at SS, checked
        after the clock tree is built.
      - ``scripts/insertion_delay.tcl`` on the routed design
-     - Met on the final design of run e2: every stream register at 321.7 to 338.7 ps at SS
-       on extracted parasitics, and ``scripts/insertion_delay.tcl`` passes. Still open at
-       sign-off: its port skew (5% of the period around the mean register arrival, 44.45 ps)
-       caps them at 336.6 ps, and the five registers behind one ECO delay buffer lie up to
-       2.1 ps beyond that (run e2).
+     - Met in run r7. Every stream port register lies at 322.2 to 348.0 ps at SS on extracted
+       parasitics, and ``scripts/insertion_delay.tcl`` passed on the final database. The
+       port-skew check of sign-off run s4 passed at every corner, at 35.4 ps against 44.45 ps at
+       SS (the latest register at 348.0 ps, the mean at 312.6 ps), 26.6 ps at TT and 23.3 ps at
+       FF, with none of the 467 port registers over.
    * - R2-6
      - serious
      - A core reset during an APB read could reset the core-side read-data register and return zero
