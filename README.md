@@ -79,7 +79,7 @@ every mode and corner; the stream-latency rule, clock-pin slew, port buffers and
 
 Open:
 
-- The release run (issue of the hand-off): `make signoff` from a clean checkout with an empty
+- The release run: `make signoff` from a clean checkout with an empty
   build folder, alone on the machine, and then `signoff run signoff/irb.toml --release`. The views
   in `views/` and every figure above come from run r7, which was built stage by stage in one
   checkout (two route attempts, see its record), not from one `make signoff`.
