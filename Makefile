@@ -60,11 +60,14 @@ ir-sources: $(FINAL_DIR)/irb_top.odb
 # the project's own checks of the routed design
 project-checks: back-checks scan-shift fourstate
 
-# The project's checks, the hand-off check and the sign-off run all run, and any failing fails the target
+# The project's checks, the hand-off check and the sign-off run all run, and any failing fails the target.
+# RELEASE=1 applies the release bars to the sign-off run (nothing may be open), in its own folder,
+# so that the release run is one command from an empty build folder.
+SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release --out build/signoff/release,)
 signoff: gds views ir-sources
 	status=0; $(MAKE) -k project-checks || status=1; \
 	$(MAKE) handoff-check || status=1; \
-	signoff run signoff/irb.toml -D flow=$(FLOW_OUT) -D final=$(FINAL_DIR) || status=1; \
+	signoff run signoff/irb.toml -D flow=$(FLOW_OUT) -D final=$(FINAL_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 clean:
