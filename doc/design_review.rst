@@ -12,7 +12,9 @@ covered, 28 of 30 mutants caught and 20 of 20 control mutants caught. Two covera
 their reasons in the sign-off configuration. Sign-off run s4 gave the same figures on the RTL frozen
 at commit ebf171e. Floorplan, clock tree, routing and IR drop are those of run r7, a build from
 synthesis on the 245.322 x 175.230 um die with a routed ECO and trim, and of its whole sign-off run
-s4, which ended with SIGNOFF PASS. The CI floorplan check passed on the same outline and scripts in a
+s4, which ended with SIGNOFF PASS. The release run rel1 (release 1.0) rebuilt run r7's databases
+byte for byte from a clean checkout and passed sign-off's release bars with every figure of run s4
+unchanged, so the layout rows hold for release 1.0 too. The CI floorplan check passed on the same outline and scripts in a
 clean clone of commit ea44ba6.
 
 .. list-table::

@@ -709,6 +709,13 @@ LVT is the default flavour and provides the flops. Synthesis maps in LVT alone, 
 swaps a cell to SLVT only where timing needs it. SLVT stays under 35% of cells (0.75% in the
 final design of run r7).
 
+The flow repeats itself exactly at a fixed thread count. The release run rel1, one ``make signoff
+RELEASE=1 THREADS=8`` from a clean checkout with an empty build folder, wrote every stage database
+byte for byte as run r7 had, although run r7 was built in stages with its route started twice, and
+its sign-off step gave every figure of run s4 again. It took 4 h 46 min alone on the machine, 2 h 30
+min of it in the two detailed routes (``runs/rel1_release_run.rst``). A change to the flow must
+therefore be judged by a new run. Only runs at 8 threads were compared.
+
 IR drop
 -------
 

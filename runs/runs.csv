@@ -29,3 +29,4 @@ r7,global route repaired,-1.7,0.0,10.0,0,,,,40894.3,r7_closure_run.rst
 r7,detailed route,1.9,0.0,-1.9,0,0,,,40894.3,r7_closure_run.rst
 r7,routed ECO and trim,1.4,0.0,3.4,0,0,84212,12022.3,40894.3,r7_closure_run.rst
 s4,sign-off,1.4,0.0,3.4,0,0,84212,12022.3,40894.3,r7_closure_run.rst
+rel1,release run (make signoff RELEASE=1),1.4,0.0,3.4,0,0,84212,12022.3,40894.3,rel1_release_run.rst
