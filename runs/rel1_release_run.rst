@@ -74,7 +74,8 @@ Byte for byte the same as run r7's: ``synth.v``, ``2_floorplan.odb``, ``3_pdn.od
 ``4_place_global.odb``, ``6_place_detail.odb``, ``7_cts.odb``, ``8_global_route.odb``,
 ``9_detail_route.odb``, ``10_route.odb``, ``11_eco.odb``, the final ``irb_top.odb``, and the views
 ``irb_top.lef``, ``irb_top_ss.lib`` and ``irb_top_ff.lib`` (which also equal the committed
-``views/``). The route's SPEF differs only in its ``*DATE`` line. The 331 summary lines of run r7's
+``views/``; their headers name run r7 because ``flow/views.tcl`` takes the run's name from the
+committed LEF when none is given). The route's SPEF differs only in its ``*DATE`` line. The 331 summary lines of run r7's
 logs (its first, stopped route attempt left out) are all in the release log with the same text,
 in the same order apart from the lines of the views, whose three sessions run side by side and
 print in another order; the release log has 27 more, from the scan shift check, which run r7
