@@ -17,7 +17,7 @@ route: $(BACK_OUT)/10_route.odb
 eco: $(BACK_OUT)/11_eco.odb
 trim: $(FINAL_DIR)/irb_top.odb
 gds: $(FINAL_DIR)/irb_top.gds
-views: $(VIEWS_DIR)/irb_top_ss.lib $(VIEWS_DIR)/irb_top_ff.lib $(VIEWS_DIR)/irb_top.gds
+views: $(BACK_OUT)/models.done $(VIEWS_DIR)/irb_top.gds
 back-checks: check-insertion check-utilization check-slvt
 
 # Each stage waits on a stamp that holds the checksums of its inputs. The stamp is rewritten only when
@@ -63,13 +63,23 @@ $(FINAL_DIR)/irb_top.gds: $(BACK_OUT)/gds.sha
 	set -o pipefail; $(KLAYOUT) -zz -rd def_file=$(FINAL_DIR)/irb_top.def -rd gds_file=$@ -r flow/gds.py 2>&1 | tee $(BACK_OUT)/gds.log
 	test -s $@
 
-# Hand-off views: abstract, parasitics and netlist first, then one session for each Liberty corner
-$(eval $(call content_stamp,views,$(FINAL_DIR)/irb_top.odb $(FINAL_DIR)/irb_top.v $(BACK_OUT)/final.spef flow/views.tcl constraints/shift.sdc $(BACK_COMMON)))
+# Hand-off views: abstract, parasitics and netlist first, then one session for each mode and corner, side by
+# side, each writing the late and the early Liberty model and the clock report of its mode and corner
+MODEL_VIEWS := func_ss func_ff shift_ss shift_ff
+$(eval $(call content_stamp,views,$(FINAL_DIR)/irb_top.odb $(FINAL_DIR)/irb_top.v $(BACK_OUT)/final.spef flow/views.tcl flow/timing_model.tcl flow/stream.tcl constraints/shift.sdc $(BACK_COMMON)))
 $(VIEWS_DIR)/irb_top.lef: $(BACK_OUT)/views.sha
 	VIEW=abstract $(BACK_ENV) $(OPENROAD_RUN) -log $(BACK_OUT)/views_abstract.log flow/views.tcl
 $(VIEWS_DIR)/irb_top.spef $(VIEWS_DIR)/irb_top.v: $(VIEWS_DIR)/irb_top.lef
-$(VIEWS_DIR)/irb_top_%.lib: $(VIEWS_DIR)/irb_top.lef
-	VIEW=$* $(BACK_ENV) $(OPENROAD_RUN) -log $(BACK_OUT)/views_$*.log flow/views.tcl
+$(BACK_OUT)/models.done: $(VIEWS_DIR)/irb_top.lef
+	rm -f $@ $(foreach corner,ss ff,$(VIEWS_DIR)/irb_top_$(corner).lib $(VIEWS_DIR)/irb_top_$(corner)_clock.rpt)
+	status=0; pids=""; \
+	for view in $(MODEL_VIEWS); do \
+	  VIEW=$$view $(BACK_ENV) $(OPENROAD) -no_init -exit -threads 4 -log $(BACK_OUT)/views_$$view.log flow/views.tcl > /dev/null & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h -e '^views:' -e '^Error' $(foreach view,$(MODEL_VIEWS),$(BACK_OUT)/views_$(view).log); \
+	exit $$status
+	touch $@
 $(VIEWS_DIR)/irb_top.gds: $(FINAL_DIR)/irb_top.gds
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@

@@ -1,12 +1,13 @@
 # Hand-off views
-# VIEW=abstract writes the LEF, the netlist, both SPEF files and the SDC of each mode; VIEW=ss or ff writes that Liberty.
+# VIEW=abstract writes the LEF, the netlist, both SPEF files and the SDC of each mode; VIEW=MODE_CORNER (func_ss,
+# func_ff, shift_ss, shift_ff) writes the late and the early Liberty model of that mode and corner and its clock report.
 source flow/common.tcl
 source flow/corners.tcl
 set final_dir [expr {[info exists ::env(FINAL_DIR)] ? $::env(FINAL_DIR) : "build/irb/final"}]
 set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/irb/views"}]
 file mkdir $views_dir
 set view $::env(VIEW)
-if {$view ni {abstract ss ff}} { error "views: VIEW must be abstract, ss or ff" }
+if {$view ni {abstract func_ss func_ff shift_ss shift_ff}} { error "views: VIEW must be abstract, func_ss, func_ff, shift_ss or shift_ff" }
 
 # Name the run in each view's header. Without VIEWS_RUN the run of the committed LEF is kept, so that a
 # rebuild of the same database writes the committed views again byte for byte. A new final database
@@ -152,56 +153,104 @@ if {$view eq "abstract"} {
   exit
 }
 
-# One corner a session, or the fast view takes the slow clock-to-output
-read_corners $view
+# One mode and one corner a session, or the fast view takes the slow clock-to-output
+lassign [split $view _] mode corner
+set label [string toupper $corner]
+set mode_name [dict get {func "functional mode" shift "scan shift"} $mode]
+read_corners $corner
 read_db $final_dir/irb_top.odb
 
-# Drop the boundary driving cell. The NPU's own drivers time the input arcs, and on the clock ports
-# a driver would count into every arc of the model.
-set text [read_text constraints/func.sdc]
-set replaced [regsub {\nset_driving_cell [^\n]*\n} $text "\n" text]
-if {$replaced != 1} { error "views: found no set_driving_cell in constraints/func.sdc" }
-set model_sdc $out_dir/views_func_$view.sdc
-write_text $model_sdc $text
-
-# Read the parasitics again after the constraints, whose loads would otherwise be timed wrongly
-set spef $views_dir/irb_top_$view.spef
+# The sign-off constraints as they stand, derates and port drivers included. The parasitics are read
+# again after the constraints, whose loads would otherwise be timed wrongly.
+set sdc constraints/$mode.sdc
+set sdc_text [read_text $sdc]
+set spef $views_dir/irb_top_$corner.spef
 read_spef $spef
 set ::clock_tree_built 1
-read_sdc $model_sdc
+read_sdc $sdc
 read_spef $spef
-set library $views_dir/irb_top_$view.lib
-write_timing_model -library_name irb_top_$view -cell_name irb_top $library
-set label [string toupper $view]
-write_text $library "/* irb_top timing model at $label, written by $origin */\n[read_text $library]"
-puts "views: wrote $library"
+# The clocks share no period and every path between them is bounded by an exception
+suppress_message STA 1010
 
-# Report the clock insertion that the model's arcs contain, from the pin with an ideal edge as the model has it
+# The figures that the models take from the constraints and the kit
+if {![regexp {\nset_load ([0-9.]+) \[all_outputs\]} $sdc_text -> load_ff]} { error "views: no set_load on all outputs in $sdc" }
+foreach kind {early late} {
+  if {![regexp "\nset_timing_derate -cell_delay -$kind (\[0-9.\]+)\n" $sdc_text -> derate($kind)]} { error "views: no $kind cell derate in $sdc" }
+}
+set kit_lib [glob -nocomplain $lib_dir/asap7sc7p5t_INVBUF_LVT_${label}_nldm_*.lib.gz]
+if {[llength $kit_lib] != 1} { error "views: no single INVBUF LVT $label library in $lib_dir" }
+if {![regexp {default_max_transition : ([0-9.]+);} [exec zcat [lindex $kit_lib 0]] -> max_slew]} { error "views: no default_max_transition in $kit_lib" }
+
+# Read every arc off the block's own derated paths (flow/timing_model.tcl; derivation in the plan)
+source flow/timing_model.tcl
+if {$mode eq "shift"} { ::irb_model::shift_through_gates }
+set clock_pins [::irb_model::clock_pin_arrivals]
+set inputs [::irb_model::input_arcs $clock_pins]
+set outputs [::irb_model::output_arcs $clock_pins]
+set sinks [::irb_model::sink_insertions $clock_pins]
+puts "views: $view arcs derived from the block at [dict size $inputs] inputs and [dict size $outputs] outputs"
+
+# write_timing_model gives ports, capacitances, bus types and the output tables' load axis and slews
+set skeleton $out_dir/views_${view}_write_timing_model.lib
+write_timing_model -library_name irb_top_$view -cell_name irb_top $skeleton
+foreach kind {late early} {
+  set side [dict get {late "late (max)" early "early (min)"} $kind]
+  set read_as [dict get {late "-max" early "-min"} $kind]
+  set library $views_dir/irb_top_${view}_$kind.lib
+  set text [::irb_model::compose $kind irb_top_${view}_$kind [read_text $skeleton] $inputs $outputs $sinks $load_ff $derate($kind) $max_slew]
+  write_text $library "/* irb_top timing model, $mode_name at $label, $side arcs with the block's on-chip variation; read with read_liberty $read_as beside the [dict get {late early early late} $kind] model; written by $origin */\n$text\n"
+  puts "views: wrote $library"
+}
+
+# Report the clock insertion from the clock pin, as the models' arcs take it: midway between early and late
+# for the mean that the port budgets refer to, and the register that the block's constraints take as that mean
 source flow/stream.tcl
-set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
 set stream {}
 foreach pin [stream_clock_pins] { dict set stream [get_full_name $pin] 1 }
+set macro_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} { dict set macro_pins "[$inst getName]/clk" 1 }
+}
 set groups {}
 foreach clock {core_clk apb_pclk} {
-  dict for {pin times} [dict get $latencies $clock] {
-    set time [expr {1e12 * [lindex [dict values $times] 0]}]
-    dict lappend groups $clock $time
-    if {[dict exists $stream [get_full_name $pin]]} { dict lappend groups stream $time }
+  dict for {pin early} [dict get $sinks $clock rise early] {
+    set late [dict get $sinks $clock rise late $pin]
+    set value [list [expr {($early + $late) / 2}] $early $late]
+    if {[dict exists $macro_pins $pin]} {
+      dict lappend groups macros $value
+      continue
+    }
+    dict lappend groups $clock $value
+    if {[dict exists $stream $pin]} { dict lappend groups stream $value }
   }
 }
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set times [::clock_arrival::at_vertex [lindex [[get_pins "[$inst getName]/clk"] vertices] 0] rise]
-  dict lappend groups macros [expr {1e12 * [lindex [dict values [dict get $times core_clk]] 0]}]
-}
-set report "# irb_top clock insertion at $label in ps, from the clock pin with an ideal edge, written by $origin\n"
-append report "# group pins min mean max\n"
+set report "# irb_top clock insertion at $label in ps, $mode_name, from the clock pin driven as the sign-off constraints drive it, written by $origin\n"
+append report "# group pins min mean max early_mean late_mean (min, mean and max midway between early and late)\n"
 foreach {group name} {core_clk "core_clk registers" stream "stream port registers" macros "core_clk macros" apb_pclk "apb_pclk registers"} {
   set values [dict get $groups $group]
-  set line [format "%-22s %6d %7.1f %7.1f %7.1f" [string map {" " _} $name] [llength $values] [tcl::mathfunc::min {*}$values] \
-    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+  set mids [lmap value $values {lindex $value 0}]
+  set count [llength $values]
+  set line [format "%-22s %6d %7.1f %7.1f %7.1f %7.1f %7.1f" [string map {" " _} $name] $count [tcl::mathfunc::min {*}$mids] \
+    [expr {[tcl::mathop::+ {*}$mids] / $count}] [tcl::mathfunc::max {*}$mids] \
+    [expr {[tcl::mathop::+ {*}[lmap value $values {lindex $value 1}]] / $count}] \
+    [expr {[tcl::mathop::+ {*}[lmap value $values {lindex $value 2}]] / $count}]]
   append report "$line\n"
   puts "views: $label $line"
+}
+append report "# reference clock early late: the register nearest the mean that the block's constraints refer the port budgets to\n"
+foreach clock {core_clk apb_pclk} {
+  set chosen [array names ::clock_arrival::chosen "$clock,*"]
+  if {[llength $chosen] != 1} { error "views: the constraints chose [llength $chosen] reference registers for $clock" }
+  set pin [string range [lindex $chosen 0] [string length "$clock,"] end]
+  set line [format "reference %-12s %7.2f %7.2f %s" $clock [dict get $sinks $clock rise early $pin] [dict get $sinks $clock rise late $pin] $pin]
+  append report "$line\n"
+  puts "views: $label $line"
+}
+foreach {kind} {early late} {
+  foreach clock {core_clk apb_pclk} {
+    set values [dict values [dict get $sinks $clock rise $kind]]
+    append report [format "# %s model %s clock tree path, rise: min %.1f max %.1f\n" $kind $clock [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
 }
 write_text $views_dir/irb_top_${view}_clock.rpt $report
 puts "views: wrote $views_dir/irb_top_${view}_clock.rpt"

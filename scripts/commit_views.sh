@@ -25,29 +25,31 @@ if ! awk -v w="$width" -v h="$height" -v low="$low" -v high="$high" 'BEGIN { exi
   exit 1
 fi
 
-# Copy each view with a header that names its generator and run
+# Copy each view; flow/views.tcl writes each file's first line, which names the generator and must name this run
 mkdir -p "$to"
-for file in irb_top.lef irb_top_ss.lib irb_top_ff.lib; do
+files="irb_top.lef"
+for view in func_ss func_ff shift_ss shift_ff; do
+  files="$files irb_top_${view}_late.lib irb_top_${view}_early.lib irb_top_${view}_clock.rpt"
+done
+for file in $files; do
   source_file=$from/$file
   if [ ! -s "$source_file" ]; then
     echo "commit_views: $source_file is missing or empty"
     exit 1
   fi
-  case $file in
-    *.lef) header="# irb_top abstract, written by $origin" ;;
-    *_ss.lib) header="/* irb_top timing model at SS, written by $origin */" ;;
-    *_ff.lib) header="/* irb_top timing model at FF, written by $origin */" ;;
-  esac
   first=$(head -n 1 "$source_file")
-  if [[ $first == *"written by make views"* ]]; then
-    # flow/views.tcl writes the same header, which must name this run
-    if [ "$first" != "$header" ]; then
-      echo "commit_views: $source_file says '$first', not run $run"
-      exit 1
-    fi
-    cp "$source_file" "$to/$file"
-  else
-    { echo "$header"; cat "$source_file"; } > "$to/$file"
+  if [[ $first != *"written by $origin"* ]]; then
+    echo "commit_views: $source_file says '$first', not that $origin wrote it"
+    exit 1
   fi
+  cp "$source_file" "$to/$file"
   echo "commit_views: $to/$file from $source_file, run $run"
+done
+
+# Views of earlier releases that this one replaces
+for file in irb_top_ss.lib irb_top_ff.lib; do
+  if [ -e "$to/$file" ]; then
+    rm "$to/$file"
+    echo "commit_views: removed $to/$file, which the models of each mode replace"
+  fi
 done

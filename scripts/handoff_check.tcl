@@ -1,6 +1,9 @@
 # Hand-off check of the views
-# Run: HANDOFF_STEP=layout|block|model [HANDOFF_CORNER=ss|ff] [HANDOFF_VIEWS=build/irb/views]
-#      [HANDOFF_OUT=build/irb/handoff] openroad -no_init -exit -threads 4 scripts/handoff_check.tcl
+# Run: HANDOFF_STEP=layout|block|model [HANDOFF_MODE=func|shift] [HANDOFF_CORNER=ss|ff]
+#      [HANDOFF_VIEWS=build/irb/views] [HANDOFF_OUT=build/irb/handoff] openroad -no_init -exit -threads 4 scripts/handoff_check.tcl
+# The block step times the block's netlist and SPEF with its sign-off constraints and writes each port's slack;
+# the model step times the late and early models in the NPU context of the integration notes and holds each
+# port's slack to the block's.
 
 set views_dir [expr {[info exists ::env(HANDOFF_VIEWS)] ? $::env(HANDOFF_VIEWS) : "build/irb/views"}]
 set out_dir [expr {[info exists ::env(HANDOFF_OUT)] ? $::env(HANDOFF_OUT) : "build/irb/handoff"}]
@@ -8,6 +11,7 @@ set limits_file [expr {[info exists ::env(HANDOFF_LIMITS)] ? $::env(HANDOFF_LIMI
 set sources_file [expr {[info exists ::env(HANDOFF_SOURCES)] ? $::env(HANDOFF_SOURCES) : "signoff/irb.sources.toml"}]
 set step [expr {[info exists ::env(HANDOFF_STEP)] ? $::env(HANDOFF_STEP) : "layout"}]
 set corner [expr {[info exists ::env(HANDOFF_CORNER)] ? $::env(HANDOFF_CORNER) : "ss"}]
+set mode [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : "func"}]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 file mkdir $out_dir
 
@@ -484,41 +488,69 @@ if {$step eq "layout"} {
   finish "layout of $lef"
 }
 
-# Worst setup and hold slack of the paths from or to each group of ports, in ps
+# Bounds on the model's slack against the block's own at each port, in ps: at most this much above it
+# (optimistic) and at most this much below it (pessimistic)
+set above_max 2.0
+set below_max 15.0
+
+if {$corner ni {ss ff}} { stop timing "HANDOFF_CORNER must be ss or ff" }
+if {$mode ni {func shift}} { stop timing "HANDOFF_MODE must be func or shift" }
+set label "[string toupper $corner] $mode"
+set block_file $out_dir/block_${mode}_$corner.txt
+
+# Port groups for the summaries: each port bit belongs to the first group whose pattern matches
 set port_groups {
-  stream_in {-from {ld_valid ld_data[*] res_ready}}
-  stream_out {-to {ld_ready res_valid res_data[*]}}
-  apb_in {-from {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}}
-  apb_out {-to {apb_prdata[*] apb_pready apb_pslverr irq}}
+  stream_in {ld_valid ld_data[*] res_ready}
+  stream_out {ld_ready res_valid res_data[*]}
+  apb_in {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}
+  apb_out {apb_prdata[*] apb_pready apb_pslverr irq}
+  reset {core_rst_n apb_presetn}
+  scan_in {scan_en scan_in[*]}
+  scan_out {scan_out[*]}
 }
-proc worst_slack {side patterns delay} {
-  set worst 1e30
-  foreach path_end [find_timing_paths $side [get_ports $patterns] -path_delay $delay -group_path_count 1] {
-    set worst [expr {min($worst, [sta::time_sta_ui [$path_end slack]])}]
-  }
-  return $worst
-}
-proc group_slacks {} {
+proc port_group {name} {
   global port_groups
+  regsub {\[\d+\]$} $name {[*]} pattern
+  foreach {group patterns} $port_groups {
+    if {$name in $patterns || $pattern in $patterns} { return $group }
+  }
+  return other
+}
+
+# Worst setup and hold slack at every port bit in ps, "-" where no path is timed: {port {setup hold}}
+proc port_slacks {} {
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
   set slacks {}
-  foreach {group select} $port_groups {
-    lassign $select side patterns
-    dict set slacks $group [list [worst_slack $side $patterns max] [worst_slack $side $patterns min]]
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {$name in {VDD VSS}} continue
+    set pin [sta::get_port_pin_error port $port]
+    if {[sta::is_clock_src $pin]} continue
+    set values {}
+    set side_flag [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    foreach side {max min} {
+      set worst ""
+      foreach path_end [find_timing_paths $side_flag $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+        if {[$path_end is_unconstrained]} continue
+        set slack [sta::time_sta_ui [$path_end slack]]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+      }
+      lappend values [expr {$worst eq "" ? "-" : [format %.2f $worst]}]
+    }
+    dict set slacks $name $values
   }
   return $slacks
 }
 
-if {$corner ni {ss ff}} { stop timing "HANDOFF_CORNER must be ss or ff" }
-set label [string toupper $corner]
-set block_file $out_dir/block_$corner.txt
-
 if {$step eq "block"} {
-  # Time the block's netlist and SPEF with its own constraints, for the comparison
+  # Time the block's netlist and SPEF with its own sign-off constraints of the mode
   file delete $block_file
   source flow/settings.tcl
   source flow/corners.tcl
   set spef $views_dir/irb_top_$corner.spef
-  foreach file [list $views_dir/irb_top.v $spef $views_dir/irb_top_func.sdc] {
+  set sdc $views_dir/irb_top_$mode.sdc
+  foreach file [list $views_dir/irb_top.v $spef $sdc] {
     if {![file readable $file]} { stop "block $label" "cannot read $file" }
   }
   read_corners $corner
@@ -526,36 +558,46 @@ if {$step eq "block"} {
   link_design irb_top
   set ::clock_tree_built 1
   read_spef $spef
-  if {[catch {read_sdc $views_dir/irb_top_func.sdc} message]} { stop "block $label" "read_sdc: $message" }
+  if {[catch {read_sdc $sdc} message]} { stop "block $label" "read_sdc: $message" }
   read_spef $spef
+  # The clocks share no period and every path between them is bounded by an exception
+  suppress_message STA 1010
+  # In shift, clock the registers behind the clock gates as the models do (flow/timing_model.tcl)
+  if {$mode eq "shift"} {
+    source flow/timing_model.tcl
+    ::irb_model::shift_through_gates
+  }
+  set slacks [port_slacks]
   set handle [open $block_file w]
-  dict for {group slack} [group_slacks] {
-    lassign $slack setup hold
-    puts $handle "$group $setup $hold"
-    puts [format "handoff: block at %s, %-10s setup %7.1f ps, hold %7.1f ps" $label $group $setup $hold]
+  set timed 0
+  dict for {name values} $slacks {
+    puts $handle "$name [join $values { }]"
+    if {[lindex $values 0] ne "-" || [lindex $values 1] ne "-"} { incr timed }
   }
   close $handle
-  puts "handoff: wrote $block_file"
+  puts "handoff: block at $label, [dict size $slacks] ports, $timed with a timed path; wrote $block_file"
   exit 0
 }
 
 if {$step ne "model"} { stop step "HANDOFF_STEP must be layout, block or model" }
 
-# Read the model and the kit's port driver at one corner
-set library $views_dir/irb_top_$corner.lib
-set driver_lib [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_LVT_${label}_nldm_*.lib*]
-if {![llength $driver_lib]} { stop "model $label" "no INVBUF LVT $label library in the kit" }
-read_liberty [lindex $driver_lib 0]
-if {![file readable $library]} { stop "model $label" "cannot read $library" }
-if {[catch {read_liberty $library} message]} { stop "model $label" "read_liberty $library: $message" }
+set csv $out_dir/ports_${mode}_$corner.csv
+file delete $csv
+
+# Read the late and the early model at one corner, as the integration notes say
+foreach {kind flag} {late -max early -min} {
+  set library $views_dir/irb_top_${mode}_${corner}_$kind.lib
+  if {![file readable $library]} { stop "model $label" "cannot read $library" }
+  if {[catch {read_liberty $flag $library} message]} { stop "model $label" "read_liberty $flag $library: $message" }
+  puts "handoff: read $library with $flag"
+}
 set cells [get_lib_cells -quiet */irb_top]
-if {[llength $cells] != 1} { stop "model $label" "$library has no cell irb_top" }
-puts "handoff: read $library"
+if {[llength $cells] != 2} { stop "model $label" "found [llength $cells] cells irb_top in the late and early models, not 2" }
 
 # Wrap one instance in a top whose ports carry the block's pins
 set scalars {}
 set buses {}
-foreach pin [get_lib_pins -of_objects $cells] {
+foreach pin [get_lib_pins -of_objects [lindex $cells 0]] {
   set name [get_name $pin]
   set direction [get_property $pin direction]
   if {[regexp {^(\w+)\[(\d+)\]$} $name -> base index]} {
@@ -571,7 +613,7 @@ set wrapper "module irb_slot ([join $ports {, }]);\n"
 dict for {name direction} $scalars { append wrapper "  $direction $name;\n" }
 dict for {name info} $buses { append wrapper "  [lindex $info 0] \[[expr {[lindex $info 1] - 1}]:0\] $name;\n" }
 append wrapper "  irb_top u_irb ([join [lmap port $ports {format ".%s(%s)" $port $port}] {, }]);\nendmodule\n"
-set wrapper_file $out_dir/irb_slot_$corner.v
+set wrapper_file $out_dir/irb_slot_${mode}_$corner.v
 set handle [open $wrapper_file w]
 puts -nonewline $handle $wrapper
 close $handle
@@ -580,67 +622,130 @@ if {[catch {read_lef $views_dir/irb_top.lef} message]} { stop "model $label" "re
 read_verilog $wrapper_file
 if {[catch {link_design irb_slot} message]} { stop "model $label" "link_design: $message" }
 
-# Take the mean register arrivals, which the port budgets are referred to, from the clock report
-set report [read_text $views_dir/irb_top_${corner}_clock.rpt "model $label"]
-foreach {group variable} {core_clk_registers core_mean apb_pclk_registers apb_mean} {
-  if {![regexp "\n$group +\\d+ +\\S+ +(\\S+)" $report -> $variable]} { stop "model $label" "no $group line in the clock report" }
+# The reference registers' early and late insertion, from the clock report beside the models
+set report [read_text $views_dir/irb_top_${mode}_${corner}_clock.rpt "model $label"]
+foreach clock {core_clk apb_pclk} {
+  if {![regexp "\nreference $clock +(\\S+) +(\\S+) " $report -> early($clock) late($clock)]} {
+    stop "model $label" "no reference line for $clock in the clock report"
+  }
+  puts [format "handoff: %s reference register's insertion, early %.2f ps, late %.2f ps" $clock $early($clock) $late($clock)]
 }
-puts [format "handoff: mean register arrival at %s, core_clk %.1f ps, apb_pclk %.1f ps" $label $core_mean $apb_mean]
 
-# Define the clocks at the block's pins with the specification's periods and margins
+# The NPU context: the specification's clocks and margins at the block's pins, the specified loads, the NPU's
+# own 5% variation on its cells and none on the model, whose arcs carry the block's. The models count from the
+# clock's edge at the pin and from the input delay at a data pin, with the specified BUFx2 port drivers inside
+# their arcs, so no driving cell is set here. Each port budget counts from the reference register's insertion,
+# late for -max and early for -min, as the block's constraints count it.
 set_cmd_units -time ps -capacitance fF
-create_clock -name core_clk -period 889 [get_ports core_clk]
-create_clock -name apb_pclk -period 5000 [get_ports apb_pclk]
+set period [dict get {func {core_clk 889 apb_pclk 5000} shift {core_clk 4000 apb_pclk 4000}} $mode]
+foreach clock {core_clk apb_pclk} {
+  create_clock -name $clock -period [dict get $period $clock] [get_ports $clock]
+}
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
-set_clock_groups -asynchronous -group core_clk -group apb_pclk
-
-# Propagate the clocks, with an ideal edge at the pin. With ideal clocks OpenSTA takes the model's
-# clock-tree arcs off its other arcs, which the model has already referred to the clock pin.
 set_propagated_clock [all_clocks]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 set_load 4 [all_outputs]
+set_timing_derate -cell_delay -early 0.95
+set_timing_derate -cell_delay -late 1.05
+set_timing_derate -net_delay -early 0.95
+set_timing_derate -net_delay -late 1.05
+set model [get_cells u_irb]
+foreach type {-cell_delay -cell_check} {
+  set_timing_derate $type -early 1.0 $model
+  set_timing_derate $type -late 1.0 $model
+}
+if {$mode eq "func"} {
+  set budgets {
+    in core_clk 400 {ld_valid ld_data[*] res_ready core_rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}
+    out core_clk 355 {ld_ready res_valid res_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}
+    in apb_pclk 2000 {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}
+    out apb_pclk 2000 {apb_prdata[*] apb_pready apb_pslverr irq}
+    in apb_pclk 400 {apb_presetn scan_in[15]}
+    out apb_pclk 355 {scan_out[15]}
+  }
+  set reset_bound 889
+} else {
+  set budgets {
+    in core_clk 2000 {ld_valid ld_data[*] res_ready core_rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}
+    out core_clk 2000 {ld_ready res_valid res_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}
+    in apb_pclk 2000 {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_presetn scan_in[15]}
+    out apb_pclk 2000 {apb_prdata[*] apb_pready apb_pslverr irq scan_out[15]}
+  }
+  set reset_bound 4000
+}
+foreach {direction clock max patterns} $budgets {
+  set ports [get_ports $patterns]
+  if {$direction eq "in"} {
+    set_input_delay -clock $clock -max [expr {$late($clock) + $max}] $ports
+    set_input_delay -clock $clock -min $early($clock) $ports
+  } else {
+    set_output_delay -clock $clock -max [expr {$max - $late($clock)}] $ports
+    set_output_delay -clock $clock -min [expr {-$early($clock)}] $ports
+  }
+}
+set resets [get_ports {core_rst_n apb_presetn}]
+set_max_delay $reset_bound -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
+set_max_delay 889 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_pclk]
+set_max_delay 889 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]
+set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]
+suppress_message STA 1010
 
-# Refer the port budgets to the mean register arrival
-set stream_in [get_ports {ld_valid ld_data[*] res_ready}]
-set_input_delay -clock core_clk -max [expr {$core_mean + 400}] $stream_in
-set_input_delay -clock core_clk -min $core_mean $stream_in
-set stream_out [get_ports {ld_ready res_valid res_data[*]}]
-set_output_delay -clock core_clk -max [expr {355 - $core_mean}] $stream_out
-set_output_delay -clock core_clk -min [expr {-$core_mean}] $stream_out
-set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_input_delay -clock apb_pclk -max [expr {$apb_mean + 2000}] $apb_in
-set_input_delay -clock apb_pclk -min $apb_mean $apb_in
-set apb_out [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
-set_output_delay -clock apb_pclk -max [expr {2000 - $apb_mean}] $apb_out
-set_output_delay -clock apb_pclk -min [expr {-$apb_mean}] $apb_out
-
-# Judge setup at SS and hold at both corners, and state the difference from the block's own timing
+# Hold each port to the block's own slack
 set block {}
 if {[file readable $block_file]} {
   foreach line [split [string trim [read_text $block_file block]] "\n"] {
     dict set block [lindex $line 0] [lrange $line 1 2]
   }
-} else {
-  judge 0 "model $label" "no block timing in $block_file to compare with"
 }
-dict for {group slack} [group_slacks] {
-  lassign $slack setup hold
-  foreach {check value} [list setup $setup hold $hold] {
-    if {$value > 1e29} {
-      judge 0 "model $label $group $check" "no path is timed"
-      continue
-    }
-    set detail [format "model %.1f ps" $value]
-    if {[dict exists $block $group]} {
-      set own [lindex [dict get $block $group] [expr {$check eq "setup" ? 0 : 1}]]
-      append detail [format ", block's own %.1f ps, model minus block %+.1f ps" $own [expr {$value - $own}]]
-    }
-    if {$check eq "setup" && $corner eq "ff"} {
-      puts "handoff: model FF $group setup: $detail, not judged at this corner"
-      continue
-    }
-    judge [expr {$value >= 0}] "model $label $group $check" $detail
+if {![dict size $block]} { stop "model $label" "no block slacks in $block_file to compare with" }
+set model_slacks [port_slacks]
+set handle [open $csv w]
+puts $handle "mode,corner,port,group,check,model_ps,block_ps,model_minus_block_ps,judged"
+set only_model {}
+set only_block {}
+set above {}
+set below {}
+set failing {}
+set stats {}
+foreach name [lsort -dictionary [lsort -unique [concat [dict keys $block] [dict keys $model_slacks]]]] {
+  if {![dict exists $block $name]} { lappend only_model "$name (no block figure)"; continue }
+  if {![dict exists $model_slacks $name]} { lappend only_block "$name (not a model pin)"; continue }
+  set group [port_group $name]
+  foreach check {setup hold} index {0 1} {
+    set own [lindex [dict get $block $name] $index]
+    set value [lindex [dict get $model_slacks $name] $index]
+    if {$own eq "-" && $value eq "-"} continue
+    if {$own eq "-"} { lappend only_model "$name $check"; continue }
+    if {$value eq "-"} { lappend only_block "$name $check"; continue }
+    set difference [expr {$value - $own}]
+    set judged [expr {!($check eq "setup" && $corner eq "ff")}]
+    puts $handle [format "%s,%s,%s,%s,%s,%.2f,%.2f,%+.2f,%s" $mode $corner $name $group $check $value $own $difference [expr {$judged ? "yes" : "no"}]]
+    dict lappend stats [list $group $check] [list $difference $name]
+    if {!$judged} continue
+    if {$difference > $above_max} { lappend above [format "%s %s %+.2f ps" $name $check $difference] }
+    if {$difference < -$below_max} { lappend below [format "%s %s %+.2f ps" $name $check $difference] }
+    if {$value < 0} { lappend failing [format "%s %s %.2f ps" $name $check $value] }
   }
 }
-finish "$label model $library"
+close $handle
+
+# Summaries by group: ports, worst and mean model minus block, and the port of the worst
+dict for {key values} $stats {
+  lassign $key group check
+  set differences [lmap value $values {lindex $value 0}]
+  set worst [lindex [lsort -real -decreasing -index 0 $values] 0]
+  set low [lindex [lsort -real -increasing -index 0 $values] 0]
+  puts [format "handoff: model %s %-10s %-5s %4d ports, model minus block %+.2f to %+.2f ps (mean %+.2f), highest at %s" \
+    $label $group $check [llength $values] [lindex $low 0] [lindex $worst 0] \
+    [expr {[tcl::mathop::+ {*}$differences] / [llength $differences]}] [lindex $worst 1]]
+}
+judge [expr {![llength $only_model] && ![llength $only_block]}] "model $label paths" \
+  "[dict size $block] ports; [llength $only_model] timed only in the model[listed $only_model], [llength $only_block] timed only in the block[listed $only_block]"
+judge [expr {![llength $above]}] "model $label optimism" "[llength $above] port checks more than $above_max ps above the block's slack[listed $above]"
+judge [expr {![llength $below]}] "model $label pessimism" "[llength $below] port checks more than $below_max ps below the block's slack[listed $below]"
+judge [expr {![llength $failing]}] "model $label slack" "[llength $failing] judged port checks with negative slack in the NPU context[listed $failing]"
+puts "handoff: wrote $csv"
+finish "$label models"

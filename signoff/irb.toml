@@ -43,12 +43,52 @@ committed = "views/irb_top.lef"
 built = "build/irb/views/irb_top.lef"
 
 [[rebuilt]]
-committed = "views/irb_top_ss.lib"
-built = "build/irb/views/irb_top_ss.lib"
+committed = "views/irb_top_func_ss_late.lib"
+built = "build/irb/views/irb_top_func_ss_late.lib"
 
 [[rebuilt]]
-committed = "views/irb_top_ff.lib"
-built = "build/irb/views/irb_top_ff.lib"
+committed = "views/irb_top_func_ss_early.lib"
+built = "build/irb/views/irb_top_func_ss_early.lib"
+
+[[rebuilt]]
+committed = "views/irb_top_func_ss_clock.rpt"
+built = "build/irb/views/irb_top_func_ss_clock.rpt"
+
+[[rebuilt]]
+committed = "views/irb_top_func_ff_late.lib"
+built = "build/irb/views/irb_top_func_ff_late.lib"
+
+[[rebuilt]]
+committed = "views/irb_top_func_ff_early.lib"
+built = "build/irb/views/irb_top_func_ff_early.lib"
+
+[[rebuilt]]
+committed = "views/irb_top_func_ff_clock.rpt"
+built = "build/irb/views/irb_top_func_ff_clock.rpt"
+
+[[rebuilt]]
+committed = "views/irb_top_shift_ss_late.lib"
+built = "build/irb/views/irb_top_shift_ss_late.lib"
+
+[[rebuilt]]
+committed = "views/irb_top_shift_ss_early.lib"
+built = "build/irb/views/irb_top_shift_ss_early.lib"
+
+[[rebuilt]]
+committed = "views/irb_top_shift_ss_clock.rpt"
+built = "build/irb/views/irb_top_shift_ss_clock.rpt"
+
+[[rebuilt]]
+committed = "views/irb_top_shift_ff_late.lib"
+built = "build/irb/views/irb_top_shift_ff_late.lib"
+
+[[rebuilt]]
+committed = "views/irb_top_shift_ff_early.lib"
+built = "build/irb/views/irb_top_shift_ff_early.lib"
+
+[[rebuilt]]
+committed = "views/irb_top_shift_ff_clock.rpt"
+built = "build/irb/views/irb_top_shift_ff_clock.rpt"
 
 # coverage exclusions
 [[coverage.exclude]]
