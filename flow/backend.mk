@@ -63,10 +63,12 @@ $(FINAL_DIR)/irb_top.gds: $(BACK_OUT)/gds.sha
 	set -o pipefail; $(KLAYOUT) -zz -rd def_file=$(FINAL_DIR)/irb_top.def -rd gds_file=$@ -r flow/gds.py 2>&1 | tee $(BACK_OUT)/gds.log
 	test -s $@
 
-# Hand-off views: abstract, parasitics and netlist first, then one session for each mode and corner, side by
-# side, each writing the late and the early Liberty model and the clock report of its mode and corner
+# Hand-off views: abstract, parasitics and netlist first, then for each mode and corner, side by side, one
+# session that derives the arcs from the block (flow/views.tcl) and one that refers them to the pins and
+# writes the late and the early Liberty model and the clock report (flow/models.tcl)
 MODEL_VIEWS := func_ss func_ff shift_ss shift_ff
-$(eval $(call content_stamp,views,$(FINAL_DIR)/irb_top.odb $(FINAL_DIR)/irb_top.v $(BACK_OUT)/final.spef flow/views.tcl flow/timing_model.tcl flow/stream.tcl constraints/shift.sdc $(BACK_COMMON)))
+STA ?= sta
+$(eval $(call content_stamp,views,$(FINAL_DIR)/irb_top.odb $(FINAL_DIR)/irb_top.v $(BACK_OUT)/final.spef flow/views.tcl flow/models.tcl flow/timing_model.tcl flow/stream.tcl constraints/shift.sdc $(BACK_COMMON)))
 $(VIEWS_DIR)/irb_top.lef: $(BACK_OUT)/views.sha
 	VIEW=abstract $(BACK_ENV) $(OPENROAD_RUN) -log $(BACK_OUT)/views_abstract.log flow/views.tcl
 $(VIEWS_DIR)/irb_top.spef $(VIEWS_DIR)/irb_top.v: $(VIEWS_DIR)/irb_top.lef
@@ -74,10 +76,11 @@ $(BACK_OUT)/models.done: $(VIEWS_DIR)/irb_top.lef
 	rm -f $@ $(foreach corner,ss ff,$(VIEWS_DIR)/irb_top_$(corner).lib $(VIEWS_DIR)/irb_top_$(corner)_clock.rpt)
 	status=0; pids=""; \
 	for view in $(MODEL_VIEWS); do \
-	  VIEW=$$view $(BACK_ENV) $(OPENROAD) -no_init -exit -threads 4 -log $(BACK_OUT)/views_$$view.log flow/views.tcl > /dev/null & pids="$$pids $$!"; \
+	  ( VIEW=$$view $(BACK_ENV) $(OPENROAD) -no_init -exit -threads 4 -log $(BACK_OUT)/views_$$view.log flow/views.tcl > /dev/null && \
+	    VIEW=$$view $(BACK_ENV) $(STA) -no_init -exit flow/models.tcl > $(BACK_OUT)/models_$$view.log 2>&1 ) & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	grep -h -e '^views:' -e '^Error' $(foreach view,$(MODEL_VIEWS),$(BACK_OUT)/views_$(view).log); \
+	grep -h -e '^views:' -e '^models:' -e '^Error' $(foreach view,$(MODEL_VIEWS),$(BACK_OUT)/views_$(view).log $(BACK_OUT)/models_$(view).log); \
 	exit $$status
 	touch $@
 $(VIEWS_DIR)/irb_top.gds: $(FINAL_DIR)/irb_top.gds

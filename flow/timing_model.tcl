@@ -1,15 +1,16 @@
 # Timing models that carry the block's own timing, on-chip variation included
 #
-# Sourced by flow/views.tcl in a session that holds the final database, the extracted parasitics of one
-# corner and the sign-off constraints of one mode, derates and port drivers included. The derivation is in
-# the plan, section Timing models. Every arc is the block as its sign-off constraints time it: times count
-# from the clock's edge at its port and from the input delay at a data port, so the specified port drivers
-# (BUFx2 on every input, clocks too) and the wires from the pins to the port buffers are inside the arcs.
+# flow/views.tcl derives the arcs in a session that holds the final database, the extracted parasitics of
+# one corner and the sign-off constraints of one mode, derates and port drivers included; flow/models.tcl
+# refers them to the pins and writes the late and the early model. The derivation is in the plan, section
+# Timing models. In the block's session times count from the clock's edge at its port and from the input
+# delay at a data port:
 #   setup     = late data delay from the input delay + library setup - early capture clock arrival
 #   hold      = late capture clock arrival + library hold - early data delay from the input delay
 #   max_delay paths that ignore clock latency (the resets) leave the capture clock arrival out, as the block does
-#   clock to output, late model  = late arrival at the output pin, at the specified load
-#   clock to output, early model = early arrival at the output pin, at the specified load
+#   clock to output, late and early = the late and the early arrival at the output pin, at the specified load
+# flow/models.tcl then takes off the specified BUFx2 driver's delay into each pin's capacitance and the clock's
+# arrival at the clock pin, as a reader of the model computes them, so that the arcs count from the pins.
 # write_timing_model gives the rest (ports, capacitances, bus types, the load axis and the output slews); it
 # moves the derates aside, which is why its own arc values leave the variation out and are replaced here.
 
@@ -99,7 +100,8 @@ proc ::irb_model::shift_through_gates {} {
   puts "timing model: scan_en held at 1 on [llength $flop_pins] scan flop pins; [llength $gate_pins] clock gate enable pins out of timing"
 }
 
-# Input arcs: {port {clock {setup|hold {rise|fall ps}}}}, the worst over the port's path ends
+# Input arcs: {port {clock {setup|hold {rise|fall {clocked|ignore_latency ps}}}}}, the worst over the port's
+# path ends of each kind, from the input delay
 proc ::irb_model::input_arcs {clock_pins} {
   set arcs {}
   foreach port [all_inputs] {
@@ -124,6 +126,7 @@ proc ::irb_model::input_arcs {clock_pins} {
           } else {
             set insertion [$path_end target_clk_delay]
           }
+          set kind [expr {[$path_end is_path_delay] ? "ignore_latency" : "clocked"}]
           if {$side eq "max"} {
             set check setup
             set value [ps [expr {$data + $margin - $insertion}]]
@@ -131,8 +134,8 @@ proc ::irb_model::input_arcs {clock_pins} {
             set check hold
             set value [ps [expr {$insertion + $margin - $data}]]
           }
-          if {![dict exists $arcs $name $clock $check $rf] || $value > [dict get $arcs $name $clock $check $rf]} {
-            dict set arcs $name $clock $check $rf $value
+          if {![dict exists $arcs $name $clock $check $rf $kind] || $value > [dict get $arcs $name $clock $check $rf $kind]} {
+            dict set arcs $name $clock $check $rf $kind $value
           }
         }
       }
@@ -141,7 +144,7 @@ proc ::irb_model::input_arcs {clock_pins} {
   return $arcs
 }
 
-# Output arcs: {port {clock {late|early {rise|fall ps}}}}, the arrival at the pin from the launching clock's pin
+# Output arcs: {port {clock {late|early {rise|fall ps}}}}, the arrival at the pin from the launching clock's edge
 proc ::irb_model::output_arcs {clock_pins} {
   set arcs {}
   foreach port [all_outputs] {
@@ -169,7 +172,7 @@ proc ::irb_model::output_arcs {clock_pins} {
   return $arcs
 }
 
-# Insertion from the clock pin to every sink (register clock pins and macro clock pins), early and late:
+# Insertion from the clock's edge to every sink (register clock pins and macro clock pins), early and late:
 # {clock {rise|fall {early|late {sink ps}}}}
 proc ::irb_model::sink_insertions {clock_pins} {
   set sinks [sta::all_registers -clock_pins]
@@ -212,10 +215,11 @@ proc ::irb_model::format_values {values} {
   return [join [lmap value $values {format %.5f $value}] ","]
 }
 
-# Rewrite write_timing_model's library with the derived arcs.
+# Rewrite write_timing_model's library with the arcs referred to the pins (flow/models.tcl).
 #   kind          late or early
 #   skeleton      the text that write_timing_model wrote
-#   inputs        from input_arcs; outputs from output_arcs; sinks from sink_insertions
+#   inputs        {port {clock {setup|hold {rise|fall ps}}}}; outputs {port {clock {late|early {rise|fall ps}}}};
+#   sinks         {clock {rise|fall {early|late {sink ps}}}}, all from the pins
 #   load_ff       the load at which the output arcs were measured
 #   cell_derate   the cell derate of this kind, which scales the load-dependent part of each output table
 #   max_slew      the transition limit of every signal pin, in ps

@@ -1,6 +1,7 @@
 # Hand-off views
 # VIEW=abstract writes the LEF, the netlist, both SPEF files and the SDC of each mode; VIEW=MODE_CORNER (func_ss,
-# func_ff, shift_ss, shift_ff) writes the late and the early Liberty model of that mode and corner and its clock report.
+# func_ff, shift_ss, shift_ff) derives the arcs of that mode and corner from the block, which flow/models.tcl turns
+# into the late and the early Liberty model and the clock report.
 source flow/common.tcl
 source flow/corners.tcl
 set final_dir [expr {[info exists ::env(FINAL_DIR)] ? $::env(FINAL_DIR) : "build/irb/final"}]
@@ -191,66 +192,23 @@ set sinks [::irb_model::sink_insertions $clock_pins]
 puts "views: $view arcs derived from the block at [dict size $inputs] inputs and [dict size $outputs] outputs"
 
 # write_timing_model gives ports, capacitances, bus types and the output tables' load axis and slews
-set skeleton $out_dir/views_${view}_write_timing_model.lib
-write_timing_model -library_name irb_top_$view -cell_name irb_top $skeleton
-foreach kind {late early} {
-  set side [dict get {late "late (max)" early "early (min)"} $kind]
-  set read_as [dict get {late "-max" early "-min"} $kind]
-  set library $views_dir/irb_top_${view}_$kind.lib
-  set text [::irb_model::compose $kind irb_top_${view}_$kind [read_text $skeleton] $inputs $outputs $sinks $load_ff $derate($kind) $max_slew]
-  write_text $library "/* irb_top timing model, $mode_name at $label, $side arcs with the block's on-chip variation; read with read_liberty $read_as beside the [dict get {late early early late} $kind] model; written by $origin */\n$text\n"
-  puts "views: wrote $library"
-}
+write_timing_model -library_name irb_top_$view -cell_name irb_top $out_dir/views_${view}_write_timing_model.lib
 
-# Report the clock insertion from the clock pin, as the models' arcs take it: midway between early and late
-# for the mean that the port budgets refer to, and the register that the block's constraints take as that mean
+# Keep what flow/models.tcl needs to refer the arcs to the pins and to write the models and the clock report
 source flow/stream.tcl
-set stream {}
-foreach pin [stream_clock_pins] { dict set stream [get_full_name $pin] 1 }
+set stream_pins [lmap pin [stream_clock_pins] {get_full_name $pin}]
 set macro_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} { dict set macro_pins "[$inst getName]/clk" 1 }
+  if {[[$inst getMaster] isBlock]} { lappend macro_pins "[$inst getName]/clk" }
 }
-set groups {}
-foreach clock {core_clk apb_pclk} {
-  dict for {pin early} [dict get $sinks $clock rise early] {
-    set late [dict get $sinks $clock rise late $pin]
-    set value [list [expr {($early + $late) / 2}] $early $late]
-    if {[dict exists $macro_pins $pin]} {
-      dict lappend groups macros $value
-      continue
-    }
-    dict lappend groups $clock $value
-    if {[dict exists $stream $pin]} { dict lappend groups stream $value }
-  }
-}
-set report "# irb_top clock insertion at $label in ps, $mode_name, from the clock pin driven as the sign-off constraints drive it, written by $origin\n"
-append report "# group pins min mean max early_mean late_mean (min, mean and max midway between early and late)\n"
-foreach {group name} {core_clk "core_clk registers" stream "stream port registers" macros "core_clk macros" apb_pclk "apb_pclk registers"} {
-  set values [dict get $groups $group]
-  set mids [lmap value $values {lindex $value 0}]
-  set count [llength $values]
-  set line [format "%-22s %6d %7.1f %7.1f %7.1f %7.1f %7.1f" [string map {" " _} $name] $count [tcl::mathfunc::min {*}$mids] \
-    [expr {[tcl::mathop::+ {*}$mids] / $count}] [tcl::mathfunc::max {*}$mids] \
-    [expr {[tcl::mathop::+ {*}[lmap value $values {lindex $value 1}]] / $count}] \
-    [expr {[tcl::mathop::+ {*}[lmap value $values {lindex $value 2}]] / $count}]]
-  append report "$line\n"
-  puts "views: $label $line"
-}
-append report "# reference clock early late: the register nearest the mean that the block's constraints refer the port budgets to\n"
+set references {}
 foreach clock {core_clk apb_pclk} {
   set chosen [array names ::clock_arrival::chosen "$clock,*"]
   if {[llength $chosen] != 1} { error "views: the constraints chose [llength $chosen] reference registers for $clock" }
-  set pin [string range [lindex $chosen 0] [string length "$clock,"] end]
-  set line [format "reference %-12s %7.2f %7.2f %s" $clock [dict get $sinks $clock rise early $pin] [dict get $sinks $clock rise late $pin] $pin]
-  append report "$line\n"
-  puts "views: $label $line"
+  dict set references $clock [string range [lindex $chosen 0] [string length "$clock,"] end]
 }
-foreach {kind} {early late} {
-  foreach clock {core_clk apb_pclk} {
-    set values [dict values [dict get $sinks $clock rise $kind]]
-    append report [format "# %s model %s clock tree path, rise: min %.1f max %.1f\n" $kind $clock [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-  }
-}
-write_text $views_dir/irb_top_${view}_clock.rpt $report
-puts "views: wrote $views_dir/irb_top_${view}_clock.rpt"
+set raw [dict create mode $mode corner $corner origin $origin inputs $inputs outputs $outputs sinks $sinks \
+  load_ff $load_ff derate_early $derate(early) derate_late $derate(late) max_slew $max_slew \
+  stream $stream_pins macros $macro_pins references $references]
+write_text $out_dir/views_${view}_arcs.tcl "# Arcs of the block at $label, $mode_name, from the clock's edge and the input delay, written by $origin\n[list set raw $raw]\n"
+puts "views: wrote $out_dir/views_${view}_arcs.tcl and $out_dir/views_${view}_write_timing_model.lib"

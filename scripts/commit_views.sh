@@ -25,7 +25,8 @@ if ! awk -v w="$width" -v h="$height" -v low="$low" -v high="$high" 'BEGIN { exi
   exit 1
 fi
 
-# Copy each view; flow/views.tcl writes each file's first line, which names the generator and must name this run
+# Copy each view; flow/views.tcl and flow/models.tcl write each file's first line, which names the generator
+# and must name this run
 mkdir -p "$to"
 files="irb_top.lef"
 for view in func_ss func_ff shift_ss shift_ff; do
@@ -38,8 +39,8 @@ for file in $files; do
     exit 1
   fi
   first=$(head -n 1 "$source_file")
-  if [[ $first != *"written by $origin"* ]]; then
-    echo "commit_views: $source_file says '$first', not that $origin wrote it"
+  if [[ $first != *"written by make views (flow/"*") from the final database of run $run"* ]]; then
+    echo "commit_views: $source_file says '$first', not that make views wrote it from run $run"
     exit 1
   fi
   cp "$source_file" "$to/$file"

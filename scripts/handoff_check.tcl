@@ -584,7 +584,10 @@ if {$step ne "model"} { stop step "HANDOFF_STEP must be layout, block or model" 
 set csv $out_dir/ports_${mode}_$corner.csv
 file delete $csv
 
-# Read the late and the early model at one corner, as the integration notes say
+# Read the kit's port driver, and the late and the early model at one corner, as the integration notes say
+set driver_lib [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_LVT_[string toupper $corner]_nldm_*.lib*]
+if {[llength $driver_lib] != 1} { stop "model $label" "no single INVBUF LVT [string toupper $corner] library in the kit" }
+read_liberty [lindex $driver_lib 0]
 foreach {kind flag} {late -max early -min} {
   set library $views_dir/irb_top_${mode}_${corner}_$kind.lib
   if {![file readable $library]} { stop "model $label" "cannot read $library" }
@@ -628,14 +631,13 @@ foreach clock {core_clk apb_pclk} {
   if {![regexp "\nreference $clock +(\\S+) +(\\S+) " $report -> early($clock) late($clock)]} {
     stop "model $label" "no reference line for $clock in the clock report"
   }
-  puts [format "handoff: %s reference register's insertion, early %.2f ps, late %.2f ps" $clock $early($clock) $late($clock)]
+  puts [format "handoff: %s reference register's insertion from the pin, early %.2f ps, late %.2f ps" $clock $early($clock) $late($clock)]
 }
 
-# The NPU context: the specification's clocks and margins at the block's pins, the specified loads, the NPU's
-# own 5% variation on its cells and none on the model, whose arcs carry the block's. The models count from the
-# clock's edge at the pin and from the input delay at a data pin, with the specified BUFx2 port drivers inside
-# their arcs, so no driving cell is set here. Each port budget counts from the reference register's insertion,
-# late for -max and early for -min, as the block's constraints count it.
+# The NPU context: the specification's clocks and margins at the block's pins, the specified BUFx2 driving
+# every input (clocks too) and 4 fF on every output, the NPU's own 5% variation on its cells and none on the
+# model, whose arcs carry the block's. Each port budget counts from the clock at the model's pin plus the
+# reference register's insertion, late for -max and early for -min, as the block's constraints count it.
 set_cmd_units -time ps -capacitance fF
 set period [dict get {func {core_clk 889 apb_pclk 5000} shift {core_clk 4000 apb_pclk 4000}} $mode]
 foreach clock {core_clk apb_pclk} {
@@ -645,6 +647,7 @@ set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 set_propagated_clock [all_clocks]
 set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 set_timing_derate -cell_delay -early 0.95
 set_timing_derate -cell_delay -late 1.05
@@ -676,12 +679,13 @@ if {$mode eq "func"} {
 }
 foreach {direction clock max patterns} $budgets {
   set ports [get_ports $patterns]
+  set reference [get_pins u_irb/$clock]
   if {$direction eq "in"} {
-    set_input_delay -clock $clock -max [expr {$late($clock) + $max}] $ports
-    set_input_delay -clock $clock -min $early($clock) $ports
+    set_input_delay -clock $clock -reference_pin $reference -max [expr {$late($clock) + $max}] $ports
+    set_input_delay -clock $clock -reference_pin $reference -min $early($clock) $ports
   } else {
-    set_output_delay -clock $clock -max [expr {$max - $late($clock)}] $ports
-    set_output_delay -clock $clock -min [expr {-$early($clock)}] $ports
+    set_output_delay -clock $clock -reference_pin $reference -max [expr {$max - $late($clock)}] $ports
+    set_output_delay -clock $clock -reference_pin $reference -min [expr {-$early($clock)}] $ports
   }
 }
 set resets [get_ports {core_rst_n apb_presetn}]
