@@ -14,18 +14,6 @@ lassign [split $view _] mode corner
 set label [string toupper $corner]
 set mode_name [dict get {func "functional mode" shift "scan shift"} $mode]
 
-proc read_text {path} {
-  set handle [open $path]
-  set text [read $handle]
-  close $handle
-  return $text
-}
-proc write_text {path text} {
-  set handle [open $path w]
-  puts -nonewline $handle $text
-  close $handle
-}
-
 set arcs_file $out_dir/views_${view}_arcs.tcl
 set skeleton_file $out_dir/views_${view}_write_timing_model.lib
 foreach file [list $arcs_file $skeleton_file] {
@@ -41,26 +29,8 @@ if {[llength $kit_lib] != 1} { error "models: no single INVBUF LVT $label librar
 read_liberty [lindex $kit_lib 0]
 read_liberty $skeleton_file
 set cell [get_lib_cells */irb_top]
-set scalars {}
-set buses {}
-foreach pin [get_lib_pins -of_objects $cell] {
-  set name [get_name $pin]
-  set direction [get_property $pin direction]
-  if {[regexp {^(\w+)\[(\d+)\]$} $name -> base index]} {
-    set width [expr {[dict exists $buses $base] ? max([lindex [dict get $buses $base] 1], $index + 1) : $index + 1}]
-    dict set buses $base [list $direction $width]
-  } elseif {$direction in {input output}} {
-    dict set scalars $name $direction
-  }
-}
-foreach base [dict keys $buses] { dict unset scalars $base }
-set ports [concat [dict keys $scalars] [dict keys $buses]]
-set wrapper "module irb_probe ([join $ports {, }]);\n"
-dict for {name direction} $scalars { append wrapper "  $direction $name;\n" }
-dict for {name info} $buses { append wrapper "  [lindex $info 0] \[[expr {[lindex $info 1] - 1}]:0\] $name;\n" }
-append wrapper "  irb_top u_irb ([join [lmap port $ports {format ".%s(%s)" $port $port}] {, }]);\nendmodule\n"
 set wrapper_file $out_dir/views_${view}_probe.v
-write_text $wrapper_file $wrapper
+::irb_model::write_wrapper $cell irb_probe u_irb $wrapper_file
 read_verilog $wrapper_file
 link_design irb_probe
 set_cmd_units -time ps -capacitance fF
@@ -141,14 +111,14 @@ dict for {clock edges} [dict get $raw sinks] {
 }
 
 # Write the two models
-set skeleton [read_text $skeleton_file]
+set skeleton [::irb_model::read_text $skeleton_file]
 foreach kind {late early} {
   set side [dict get {late "late (max)" early "early (min)"} $kind]
   set read_as [dict get {late "-max" early "-min"} $kind]
   set library $views_dir/irb_top_${view}_$kind.lib
   set text [::irb_model::compose $kind irb_top_${view}_$kind $skeleton $inputs $outputs $sinks [dict get $raw load_ff] \
     [dict get $raw derate_$kind] [dict get $raw max_slew]]
-  write_text $library "/* irb_top timing model, $mode_name at $label, $side arcs with the block's on-chip variation, from the pins; read with read_liberty $read_as beside the [dict get {late early early late} $kind] model; written by $origin */\n$text\n"
+  ::irb_model::write_text $library "/* irb_top timing model, $mode_name at $label, $side arcs with the block's on-chip variation, from the pins; read with read_liberty $read_as beside the [dict get {late early early late} $kind] model; written by $origin */\n$text\n"
   puts "models: wrote $library"
 }
 
@@ -199,5 +169,5 @@ foreach kind {early late} {
     append report [format "# %s model %s clock tree path, rise: min %.1f max %.1f\n" $kind $clock [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
   }
 }
-write_text $views_dir/irb_top_${view}_clock.rpt $report
+::irb_model::write_text $views_dir/irb_top_${view}_clock.rpt $report
 puts "models: wrote $views_dir/irb_top_${view}_clock.rpt"

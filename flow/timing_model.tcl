@@ -18,6 +18,43 @@ namespace eval ::irb_model {
   variable time_scale 1e12
 }
 
+proc ::irb_model::read_text {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+proc ::irb_model::write_text {path text} {
+  set handle [open $path w]
+  puts -nonewline $handle $text
+  close $handle
+}
+
+# Write a Verilog top named module that holds one instance of the Liberty cell, named instance, with a
+# port for each of the cell's signal pins, as an NPU's netlist would connect it
+proc ::irb_model::write_wrapper {cell module instance path} {
+  set scalars {}
+  set buses {}
+  foreach pin [get_lib_pins -of_objects $cell] {
+    set name [get_name $pin]
+    set direction [get_property $pin direction]
+    if {[regexp {^(\w+)\[(\d+)\]$} $name -> base index]} {
+      set width [expr {[dict exists $buses $base] ? max([lindex [dict get $buses $base] 1], $index + 1) : $index + 1}]
+      dict set buses $base [list $direction $width]
+    } elseif {$direction in {input output}} {
+      dict set scalars $name $direction
+    }
+  }
+  foreach base [dict keys $buses] { dict unset scalars $base }
+  set ports [concat [dict keys $scalars] [dict keys $buses]]
+  set text "module $module ([join $ports {, }]);\n"
+  dict for {name direction} $scalars { append text "  $direction $name;\n" }
+  dict for {name info} $buses { append text "  [lindex $info 0] \[[expr {[lindex $info 1] - 1}]:0\] $name;\n" }
+  append text "  [get_name $cell] $instance ([join [lmap port $ports {format ".%s(%s)" $port $port}] {, }]);\nendmodule\n"
+  write_text $path $text
+}
+
 proc ::irb_model::ps {seconds} {
   return [expr {$seconds * $::irb_model::time_scale}]
 }

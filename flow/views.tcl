@@ -4,6 +4,7 @@
 # into the late and the early Liberty model and the clock report.
 source flow/common.tcl
 source flow/corners.tcl
+source flow/timing_model.tcl
 set final_dir [expr {[info exists ::env(FINAL_DIR)] ? $::env(FINAL_DIR) : "build/irb/final"}]
 set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/irb/views"}]
 file mkdir $views_dir
@@ -24,17 +25,6 @@ if {[info exists ::env(VIEWS_RUN)] && $::env(VIEWS_RUN) ne ""} {
 set origin "make views (flow/views.tcl) from the final database of run $run"
 puts "views: $view view of run $run from $final_dir"
 
-proc read_text {path} {
-  set handle [open $path]
-  set text [read $handle]
-  close $handle
-  return $text
-}
-proc write_text {path text} {
-  set handle [open $path w]
-  puts -nonewline $handle $text
-  close $handle
-}
 
 # Die minus holes, as rectangles in database units: one slab per run of x, merged across equal slabs
 proc subtract_holes {box holes} {
@@ -87,7 +77,7 @@ if {$view eq "abstract"} {
   # Take the pins from the tool's abstract
   set draft $out_dir/views_abstract_draft.lef
   write_abstract_lef -bloat_occupied_layers $draft
-  set draft_text [read_text $draft]
+  set draft_text [::irb_model::read_text $draft]
   set obs_at [string first "\n  OBS\n" $draft_text]
   if {$obs_at < 0} { error "views: no OBS section in $draft" }
   set pins_text [string range $draft_text 0 $obs_at]
@@ -139,7 +129,7 @@ if {$view eq "abstract"} {
     }
   }
   append obs "  END\nEND irb_top\n\nEND LIBRARY\n"
-  write_text $views_dir/irb_top.lef "# irb_top abstract, written by $origin\n$pins_text$obs"
+  ::irb_model::write_text $views_dir/irb_top.lef "# irb_top abstract, written by $origin\n$pins_text$obs"
   puts "views: wrote $views_dir/irb_top.lef with $pin_count pins"
 
   # Copy the final extraction for each corner, the netlist and the constraints of both modes. The kit
@@ -164,7 +154,7 @@ read_db $final_dir/irb_top.odb
 # The sign-off constraints as they stand, derates and port drivers included. The parasitics are read
 # again after the constraints, whose loads would otherwise be timed wrongly.
 set sdc constraints/$mode.sdc
-set sdc_text [read_text $sdc]
+set sdc_text [::irb_model::read_text $sdc]
 set spef $views_dir/irb_top_$corner.spef
 read_spef $spef
 set ::clock_tree_built 1
@@ -183,7 +173,6 @@ if {[llength $kit_lib] != 1} { error "views: no single INVBUF LVT $label library
 if {![regexp {default_max_transition : ([0-9.]+);} [exec zcat [lindex $kit_lib 0]] -> max_slew]} { error "views: no default_max_transition in $kit_lib" }
 
 # Read every arc off the block's own derated paths (flow/timing_model.tcl; derivation in the plan)
-source flow/timing_model.tcl
 if {$mode eq "shift"} { ::irb_model::shift_through_gates }
 set clock_pins [::irb_model::clock_pin_arrivals]
 set inputs [::irb_model::input_arcs $clock_pins]
@@ -210,5 +199,5 @@ foreach clock {core_clk apb_pclk} {
 set raw [dict create mode $mode corner $corner origin $origin inputs $inputs outputs $outputs sinks $sinks \
   load_ff $load_ff derate_early $derate(early) derate_late $derate(late) max_slew $max_slew \
   stream $stream_pins macros $macro_pins references $references]
-write_text $out_dir/views_${view}_arcs.tcl "# Arcs of the block at $label, $mode_name, from the clock's edge and the input delay, written by $origin\n[list set raw $raw]\n"
+::irb_model::write_text $out_dir/views_${view}_arcs.tcl "# Arcs of the block at $label, $mode_name, from the clock's edge and the input delay, written by $origin\n[list set raw $raw]\n"
 puts "views: wrote $out_dir/views_${view}_arcs.tcl and $out_dir/views_${view}_write_timing_model.lib"

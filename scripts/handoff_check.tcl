@@ -598,28 +598,9 @@ set cells [get_lib_cells -quiet */irb_top]
 if {[llength $cells] != 2} { stop "model $label" "found [llength $cells] cells irb_top in the late and early models, not 2" }
 
 # Wrap one instance in a top whose ports carry the block's pins
-set scalars {}
-set buses {}
-foreach pin [get_lib_pins -of_objects [lindex $cells 0]] {
-  set name [get_name $pin]
-  set direction [get_property $pin direction]
-  if {[regexp {^(\w+)\[(\d+)\]$} $name -> base index]} {
-    set width [expr {[dict exists $buses $base] ? max([lindex [dict get $buses $base] 1], $index + 1) : $index + 1}]
-    dict set buses $base [list $direction $width]
-  } elseif {$direction in {input output}} {
-    dict set scalars $name $direction
-  }
-}
-foreach base [dict keys $buses] { dict unset scalars $base }
-set ports [concat [dict keys $scalars] [dict keys $buses]]
-set wrapper "module irb_slot ([join $ports {, }]);\n"
-dict for {name direction} $scalars { append wrapper "  $direction $name;\n" }
-dict for {name info} $buses { append wrapper "  [lindex $info 0] \[[expr {[lindex $info 1] - 1}]:0\] $name;\n" }
-append wrapper "  irb_top u_irb ([join [lmap port $ports {format ".%s(%s)" $port $port}] {, }]);\nendmodule\n"
+source flow/timing_model.tcl
 set wrapper_file $out_dir/irb_slot_${mode}_$corner.v
-set handle [open $wrapper_file w]
-puts -nonewline $handle $wrapper
-close $handle
+::irb_model::write_wrapper [lindex $cells 0] irb_slot u_irb $wrapper_file
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 if {[catch {read_lef $views_dir/irb_top.lef} message]} { stop "model $label" "read_lef: $message" }
 read_verilog $wrapper_file
