@@ -714,7 +714,10 @@ RELEASE=1 THREADS=8`` from a clean checkout with an empty build folder, wrote ev
 byte for byte as run r7 had, although run r7 was built in stages with its route started twice, and
 its sign-off step gave every figure of run s4 again. It took 4 h 46 min alone on the machine, 2 h 30
 min of it in the two detailed routes (``runs/rel1_release_run.rst``). A change to the flow must
-therefore be judged by a new run. Only runs at 8 threads were compared.
+therefore be judged by a new run. Only runs at 8 threads were compared. The release run rel2 of
+release 1.1 ran the same command over rel1's build folder with only the views' scripts changed: it
+restarted nothing before the views, left every stage database untouched, and took 48 min
+(``runs/rel2_release_run.rst``).
 
 IR drop
 -------
@@ -728,6 +731,72 @@ The analysis runs at SS with the workload's activity and adds 2.0 mW for each 25
 NPU's M8 straps with the block's M7 straps, at the M8 pitch and offset stated in the Bonette-IRB
 integration notes, section Power. On the routed design of run b6 the worst static drop is 5.25 mV
 (0.83%), within the block's 2% (runs s1 and s2).
+
+Timing models
+-------------
+
+The NPU times the four copies from Liberty models, so each model must time every port as the block's
+own sign-off timing does, variation included. ``write_timing_model`` moves the constraints' derates
+aside while it works, so its arcs are nominal, and the constraints' derates (5% on cells and wires,
+10% on the typical-only macros) are missing from them. Read as the hand-off check now reads models,
+those of release 1.0 showed 4.2 to 92.6 ps more slack than the block has, at every port (run m1). The models of release 1.1 are therefore read off the block's own paths, in two steps
+for each mode (``func``, ``shift``) and corner (SS, FF), run by ``make views``.
+
+``flow/views.tcl`` reads the final database, the extraction of the corner and the sign-off
+constraints of the mode as they stand, drivers and derates included, and times the block as
+sign-off does, from the clock's edge at its port and from the input delay at each data port. For
+each input bit, each edge and each capturing clock it takes the worst of the input's path ends:
+
+- setup = (late arrival at the end - input delay) + library setup - early capture clock arrival;
+- hold = late capture clock arrival + library hold - (early arrival at the end - input delay);
+- on a ``set_max_delay -ignore_clock_latency`` path (the resets) the capture clock arrival is left
+  out, as the block leaves it out.
+
+For each output bit, each edge and each launching clock it takes the late and the early arrival at
+the pin at the specified 4 fF. ``flow/models.tcl`` then refers these to the pins. It times
+``write_timing_model``'s model as a reader does, with the specified BUFx2 driving every input and
+clock pin and the NPU's 5% derates, and takes that driver's delay into each pin's capacitance off the
+input arcs and the clock's arrival at the clock pin off every clock time (added back on the capture
+side of setup and taken off the capture side of hold). What stays in the arcs is the block's own
+delay from its pins, including the wire from a pin to its port buffer, which is long at some ports
+(a rising edge takes 74.6 ps from the BUFx2's input through ``ld_data[117]``'s 18.7 fF of wire to
+its port buffer in the block, and 51.6 ps into the same capacitance lumped at the pin, at SS). An NPU that times its own drivers into the pins therefore counts
+neither the specification's BUFx2 nor that wire twice.
+
+Two models come out of each pair of steps, read with ``read_liberty -max`` and ``-min``: the late
+model carries the late clock-to-output arcs and the early model the early ones, and both carry the
+same setup and hold arcs. A single model cannot carry both, because OpenSTA times hold through a
+clock-to-output arc with the same delay as setup. The output tables keep ``write_timing_model``'s
+load axis: each row is shifted so that it gives the measured arrival at 4 fF plus the pin's own
+capacitance, which the reader adds to the load (11.4 fF at ``ld_ready``), and its slope is scaled by
+the cell derate. ``write_timing_model`` also gives the pin capacitances, bus types and output slews,
+and its set of arcs must equal the derived one pin for pin, or ``make views`` stops. Each signal pin
+gets the kit's 320 ps transition limit. The clock-tree arcs give the least and the most insertion
+from the pin to any register or macro clock pin, early in the early model and late in the late one.
+The clock report beside each pair gives the insertion by group, the clock's arrival at the pin
+behind the BUFx2, and the early and late insertion of the reference register to which the block's
+constraints refer the port budgets.
+
+In shift the constraints hold ``scan_en`` at 1 at the port. OpenSTA then passes no clock edge
+through the eight integrated clock gates, whose SE pin the constant reaches, and leaves every
+register behind them unclocked: 88 ports would have no timed path. The models' sessions and the
+hand-off check's own timing of the block in shift therefore hold ``scan_en`` at 1 at the 12,378 scan
+flops' SE pins instead, leave the gates' SE pins free, and take the gates' enables out of timing,
+since every gate passes the clock in shift. ``scan_en`` stays untimed, as with the constant. The
+constraints choose the shift reference register when they are read, before this, among the 400
+registers that OpenSTA then clocks, so at SS the shift budgets count from a register 17.5 ps (early)
+and 13.9 ps (late) later than the functional one; the block's shift figures and the models share
+that reference.
+
+The hand-off check reads the two models of a mode and corner around one instance, with the
+specification's clocks and margins at its pins, the BUFx2 on every input and 4 fF on every output,
+the NPU's 5% derates on its own cells and a derate of 1 on the model's instance, and each budget
+counted from the model's clock pin plus the reference register's late insertion for ``-max`` and
+its early insertion for ``-min``, as the block's constraints count it. It holds each port bit to the
+block's own slack, timed on the netlist and SPEF with the sign-off constraints: at most 2 ps above
+it and at most 15 ps below, for setup at SS and hold at SS and FF, in both modes. On the views of run
+r7 every port of both modes came within 0.01 ps at both corners (runs m1 and rel2,
+``runs/m1_timing_models.rst``, ``runs/rel2_release_run.rst``).
 
 Verification
 ------------

@@ -27,8 +27,8 @@ figure of the sign-off step equals that of run s4: no figure moved.
 
 Commit ``7cdcacd`` differs from the scripts of run r7 (commit ``6303791``) and its views and feed
 points (commit ``8ca7134``) only in documents, run records and the ``signoff`` target of the
-``Makefile``. Between ``7cdcacd`` and the commit tagged ``v1.0`` only documents and run records
-changed.
+``Makefile``. Between ``7cdcacd`` and commit ``fdd1109`` (release 1.0) only documents and run
+records changed.
 
 Wall time and memory by stage
 -----------------------------
@@ -185,7 +185,7 @@ Wall time                              about 5 h in stages         4 h 45 min 44
 
 ``record`` compared the 17 figures of ``runs/signoff.csv`` with this run's and passed all 17.
 
-The commit that was run, ``7cdcacd``, and the commit tagged ``v1.0`` differ only in documents and
-run records (this record, its picture, ``runs/runs.csv``, the README and ``doc/``).
+The commit that was run, ``7cdcacd``, and commit ``fdd1109`` (release 1.0) differ only in documents
+and run records (this record, its picture, ``runs/runs.csv``, the README and ``doc/``).
 
 .. image:: rel1_final_cells.png

@@ -30,3 +30,5 @@ r7,detailed route,1.9,0.0,-1.9,0,0,,,40894.3,r7_closure_run.rst
 r7,routed ECO and trim,1.4,0.0,3.4,0,0,84212,12022.3,40894.3,r7_closure_run.rst
 s4,sign-off,1.4,0.0,3.4,0,0,84212,12022.3,40894.3,r7_closure_run.rst
 rel1,release run (make signoff RELEASE=1),1.4,0.0,3.4,0,0,84212,12022.3,40894.3,rel1_release_run.rst
+m1,hand-off views and check (make views; make handoff-check),1.4,0.0,3.4,0,0,84212,12022.3,40894.3,m1_timing_models.rst
+rel2,release run (make signoff RELEASE=1 over the build of rel1),1.4,0.0,3.4,0,0,84212,12022.3,40894.3,rel2_release_run.rst

@@ -7,19 +7,25 @@ lanes and a four-slot line buffer. It is hardened as one flat ASAP7 macro, `irb_
 SRAM macros, a 1.125 GHz core clock and a 200 MHz APB clock, so that an NPU can place four copies
 untouched.
 
-![Final layout of the release run rel1](doc/irb_layout.png)
+![Final layout of the release runs rel1 and rel2](doc/irb_layout.png)
 
-The picture shows the cells of the final database of the release run rel1, with fill and decap
-left out (drawn by `flow/picture.tcl` and `flow/picture.py`): the eight macros along the north edge
-in face-to-face pairs, flops in orange, logic in blue and buffers in green in the band below them,
-the streams' pins on the south edge and APB, clocks, resets and scan on the west edge.
+The picture shows the cells of the final database of the release run rel1, which the release run
+rel2 reused unchanged, with fill and decap left out (drawn by `flow/picture.tcl` and
+`flow/picture.py`): the eight macros along the north edge in face-to-face pairs, flops in orange,
+logic in blue and buffers in green in the band below them, the streams' pins on the south edge and
+APB, clocks, resets and scan on the west edge.
 
-**Status: release 1.0, signed off.** The release run rel1, one `make signoff RELEASE=1` from a
-clean checkout of commit `7cdcacd` with an empty build folder, built the block from synthesis to GDS
-and views and ended with `signoff run signoff/irb.toml --release` at SIGNOFF PASS, with
-`signoff/pending` empty; the project's checks and the hand-off check passed in the same run. It
-repeated run r7 exactly: every stage database is byte for byte that of run r7, and every figure of
-sign-off run s4 came out the same (see the section Release 1.0 below). The commit is tagged `v1.0`.
+**Status: release 1.1, signed off.** Release 1.1 changes only the hand-off views and their check:
+its Liberty models carry the block's own timing, on-chip variation included, in the functional and
+the scan-shift mode at SS and FF, and the hand-off check holds every port of them to the block. The
+release run rel2, one `make signoff RELEASE=1` in a clean checkout of commit `aa63703` over the
+build folder of the release run rel1, rebuilt the views and ran the project's checks, the hand-off
+check and `signoff run signoff/irb.toml --release`, which ended at SIGNOFF PASS with
+`signoff/pending` empty. Every stage database up to the final one is that of run rel1, which built
+the block from synthesis in one command and repeated run r7 byte for byte (see the sections
+Release 1.1 and Release 1.0 below). Release 1.1 is the first commit whose README has the section
+Release 1.1, run from `aa63703`; release 1.0 is commit `fdd1109`, run from `7cdcacd`. The repository
+carries no release tags.
 
 **RTL freeze.** The RTL is frozen at commit `ebf171e`. Later RTL changes need a reason from a
 report, a review or a failing test. The outline was sized at RTL freeze at 54% utilization from the
@@ -33,40 +39,44 @@ south:
 
 ## Targets and results
 
-Figures come from the release run rel1: the RTL of commit `ebf171e` and the scripts, views and
-feed points of commit `7cdcacd`, built by one `make signoff RELEASE=1`. Each names the part of the
-run that made it: "rel1" for the flow and the project's checks, "rel1 sign-off" for its
-`signoff run --release`. Every figure equals that of run r7 (the flow) and sign-off run s4 (its
-sign-off) on the same scripts. Runs are recorded in `runs/`, and `runs/signoff.csv` holds the
-figures of run s4, which the release bars compared with run rel1's.
+Figures come from the two release runs. The layout is that of the release run rel1: the RTL of
+commit `ebf171e` and the scripts and feed points of commit `7cdcacd`, built from synthesis by one
+`make signoff RELEASE=1`. The release run rel2 (commit `aa63703`) reused its databases unchanged,
+rebuilt the views and ran the project's checks, the hand-off check and `signoff run --release`
+again. Each figure names what made it: "rel1" for the flow, "rel2" for a project or hand-off check
+of run rel2, and "rel2 sign-off" for its `signoff run --release`. Every figure of the block equals
+that of run r7 (the flow) and sign-off run s4 (its sign-off) on the same database. Runs are recorded
+in `runs/`, and `runs/signoff.csv` holds the figures of run s4, which the release bars compared with
+run rel2's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained workload | at most 310 cycles per output pixel | 297 (304,110 cycles for 1,024 pixels) | rel1 sign-off, CI |
-| Expanded-channel lanes | 2, 4 or 8 | 4 | rel1 sign-off |
-| Outline | 1.4:1, long side south, 42,980 to 42,995 um2 | 245.322 x 175.230 um, 42,987.8 um2, 1.400:1 | rel1, rel1 sign-off |
-| Bench | every run passes, bit-exact | 12 of 12 runs pass | rel1 sign-off, CI |
-| Coverage | 90% of lines and branches | 100% and 100% | rel1 sign-off, CI |
-| Mutants | 85% caught (26 of 30), 70% in control (14 of 20) | 28 of 30, 20 of 20 | rel1 sign-off, CI |
-| Gate-level bench | passes on the synthesized and final netlists | 24 of 24 items | rel1 sign-off |
-| Equivalence | final netlist equal to the synthesized netlist and the RTL | 12,378 registers and 101 outputs proved | rel1 sign-off |
-| Core clock at SS, setup | 889 ps, slack at least 0 | +1.4 ps, met in every mode and corner | rel1 sign-off |
-| Hold at SS, TT and FF | slack at least 0 | +14.1 ps at SS, +15.9 ps at TT, +3.4 ps at FF | rel1 sign-off |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | worst slew 298.2 ps against 320 ps, no pin over | rel1 sign-off |
-| Clock-pin slew at TT | at most 60 ps | 47.8 ps | rel1 sign-off |
-| Port skew | within 5% of the period of the mean arrival | 35.5 ps at SS, 26.6 ps at TT, 23.3 ps at FF, against 44.45 ps | rel1 sign-off |
-| Core clock insertion at SS | at most 350 ps | registers 275.5 to 348.0 ps, macros 301.7 to 310.8 ps (extracted) | rel1 (`scripts/insertion_delay.tcl`) |
-| Stream port registers | 320 to 350 ps (stream-latency rule) | 322.2 to 348.0 ps | rel1 (`scripts/insertion_delay.tcl`) |
-| Cells | about 50,000 (estimate), at most 100,000 | 79,043 synthesized, 84,212 in the final database (73,357 without buffers and ties) | rel1 sign-off |
-| Utilization | 54% at the floorplan | 53.88% at the floorplan, 55.49% final | rel1 |
-| SLVT share | at most 35% of cells | 0.75% | rel1 |
-| Routing | no violation, nothing above M7 | 0 violations, 548,910 um of wire on M2 to M7 | rel1, rel1 sign-off |
-| Static IR drop | 2% for the block | VDD 5.94 mV (0.94%), VSS 5.53 mV (0.88%), sources at the M8 crossings (estimate, typical-only SRAM power) | rel1 sign-off |
-| Power at SS, workload | recorded | 78.92 mW (estimate, typical-only SRAM power) | rel1 sign-off |
-| DRC, LVS, antennas | clean | DRC passes (90 of 450 windows drawn), LVS passes, the kit has no antenna rules | rel1 sign-off |
-| Scan | 16 chains, every flop on a chain | 12,378 flops, shift simulation passes on the final netlist | rel1 (`scripts/scan_shift.sh`) |
-| Four-state reset | no control output unknown after reset | passes on the synthesized netlist | rel1 (`scripts/fourstate.sh`) |
-| Hand-off views | LEF, SS and FF Liberty that four copies can be placed from untouched | `scripts/handoff_check.tcl` passes on the views of run rel1, which match the committed `views/` | rel1 |
+| Throughput, sustained workload | at most 310 cycles per output pixel | 297 (304,110 cycles for 1,024 pixels) | rel2 sign-off, CI |
+| Expanded-channel lanes | 2, 4 or 8 | 4 | rel2 sign-off |
+| Outline | 1.4:1, long side south, 42,980 to 42,995 um2 | 245.322 x 175.230 um, 42,987.8 um2, 1.400:1 | rel1, rel2 sign-off |
+| Bench | every run passes, bit-exact | 12 of 12 runs pass | rel2 sign-off, CI |
+| Coverage | 90% of lines and branches | 100% and 100% | rel2 sign-off, CI |
+| Mutants | 85% caught (26 of 30), 70% in control (14 of 20) | 28 of 30, 20 of 20 | rel2 sign-off, CI |
+| Gate-level bench | passes on the synthesized and final netlists | 24 of 24 items | rel2 sign-off |
+| Equivalence | final netlist equal to the synthesized netlist and the RTL | 12,378 registers and 101 outputs proved | rel2 sign-off |
+| Core clock at SS, setup | 889 ps, slack at least 0 | +1.4 ps, met in every mode and corner | rel2 sign-off |
+| Hold at SS, TT and FF | slack at least 0 | +14.1 ps at SS, +15.9 ps at TT, +3.4 ps at FF | rel2 sign-off |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | worst slew 298.2 ps against 320 ps, no pin over | rel2 sign-off |
+| Clock-pin slew at TT | at most 60 ps | 47.8 ps | rel2 sign-off |
+| Port skew | within 5% of the period of the mean arrival | 35.5 ps at SS, 26.6 ps at TT, 23.3 ps at FF, against 44.45 ps | rel2 sign-off |
+| Core clock insertion at SS | at most 350 ps | registers 275.5 to 348.0 ps, macros 301.7 to 310.8 ps (extracted) | rel2 (`scripts/insertion_delay.tcl`) |
+| Stream port registers | 320 to 350 ps (stream-latency rule) | 322.2 to 348.0 ps | rel2 (`scripts/insertion_delay.tcl`) |
+| Cells | about 50,000 (estimate), at most 100,000 | 79,043 synthesized, 84,212 in the final database (73,357 without buffers and ties) | rel2 sign-off |
+| Utilization | 54% at the floorplan | 53.88% at the floorplan, 55.49% final | rel1, rel2 |
+| SLVT share | at most 35% of cells | 0.75% | rel2 |
+| Routing | no violation, nothing above M7 | 0 violations, 548,910 um of wire on M2 to M7 | rel1, rel2 sign-off |
+| Static IR drop | 2% for the block | VDD 5.94 mV (0.94%), VSS 5.53 mV (0.88%), sources at the M8 crossings (estimate, typical-only SRAM power) | rel2 sign-off |
+| Power at SS, workload | recorded | 78.92 mW (estimate, typical-only SRAM power) | rel2 sign-off |
+| DRC, LVS, antennas | clean | DRC passes (90 of 450 windows drawn), LVS passes, the kit has no antenna rules | rel2 sign-off |
+| Scan | 16 chains, every flop on a chain | 12,378 flops, shift simulation passes on the final netlist | rel2 (`scripts/scan_shift.sh`) |
+| Four-state reset | no control output unknown after reset | passes on the synthesized netlist | rel2 (`scripts/fourstate.sh`) |
+| Hand-off views | LEF and Liberty models that four copies can be placed and timed from untouched | `make handoff-check` passes on the views of run rel2, which equal the committed `views/` | rel2, rel2 sign-off |
+| Timing models | every port bit within 2 ps above and 15 ps below the block's own slack, setup at SS, hold at SS and FF, functional and shift | within 0.01 ps (-0.01 to +0.01 ps) at every bit in both modes at SS and FF | rel2, m1 |
 
 ## What is closed and what is open
 
@@ -80,7 +90,10 @@ port buffers at stitching, slew margin at placement, the stream window in the cl
 margin before routing); static IR drop at the M8 crossing points; DRC and LVS; setup and hold in
 every mode and corner; the stream-latency rule, clock-pin slew, port buffers and port skew; the
 release run rel1, one `make signoff RELEASE=1` from a clean checkout, ending SIGNOFF PASS with the
-release bars.
+release bars; timing models of the functional and the scan-shift mode at SS and FF that carry the
+block's own timing, and a hand-off check that holds every port bit of them to the block and was seen
+to fail on five faulty sets of views (`make handoff-faults`, run m1); the release run rel2 of
+release 1.1, ending SIGNOFF PASS with the release bars.
 
 Open:
 
@@ -88,11 +101,19 @@ Open:
   rel1). Both are within sign-off's bars, but flat timing at the NPU can read hold inside a block a few ps worse
   than the block alone, so the NPU's flat timing must confirm FF hold at the block's scan and
   input paths.
-- The Liberty models in `views/` leave out the on-chip variation that the block's own timing
-  carries, so they show +3.3 to +62.4 ps more slack than the block has, most at the stream inputs
-  at SS (hand-off check on the views of run r7, which run rel1 rebuilt byte for byte,
-  `runs/h1_handoff_check.rst`). An NPU that times the block from them must keep that margin
-  itself or time the block flat.
+- The timing models were read only by OpenSTA, one corner a session, as the hand-off check reads
+  them; another timer, several corners in one session and the copies in the NPU's own netlist were
+  not tried. Their setup and hold arcs are scalars measured with the specification's BUFx2 edge at
+  each pin, and their output tables are exact at 4 fF and follow `write_timing_model`'s slope at
+  other loads (the Bonette-IRB integration notes, section What was checked).
+- In shift, OpenSTA passes no clock edge through an integrated clock gate whose SE pin the
+  constraints hold at 1, so with the shift constraints as written it leaves the registers behind
+  the eight gates unclocked (88 more ports without a timed path). The models and the hand-off
+  check's own timing of the block hold `scan_en` at the scan flops instead (the plan, section
+  Timing models); sign-off times those registers in its own way. `scan_en` is untimed in both
+  modes.
+- `make handoff-faults` takes the models of release 1.0 from the repository's history (commit
+  `fdd1109`), so it cannot run in a checkout without history.
 - The incremental route of the ECO still visits every worker in its first two passes (29 and 27
   minutes of its 61 in run r7, 25 and 24 of its 54 in run rel1, with the same result). The cause
   given for the DRT-1231 stops of run e1 (a wire cut on its own pin at a worker's edge) fits what
@@ -121,18 +142,51 @@ Open:
 - LANES stays at 4 although 2 would come nearer the 50,000-cell estimate, because 2 lanes would
   take about 594 cycles per pixel against the 310 limit (see the plan, section Lane count).
 
+## Release 1.1
+
+Release 1.1 is the first commit whose README has this section. Its views and figures come from the
+release run rel2:
+`make signoff RELEASE=1 THREADS=8 SIGNOFF_JOBS=12` in a clean clone of commit `aa63703`, with
+`build/` linked to the build folder that the release run rel1 had left. Because every stage restarts
+on the content of its inputs, only the views, the IR feed points, the project's checks, the hand-off
+check and the sign-off step ran; every stage database up to the final one is that of run rel1, byte
+for byte and untouched, in 48 min 19 s of wall time with a peak of 12.6 GB. `signoff run signoff/irb.toml --release` ended at SIGNOFF PASS
+with `signoff/pending` empty, with every figure of sign-off run s4 (the record check) and the
+rebuilt views equal to the committed `views/`. Between commit `aa63703` and release 1.1 only
+documents and run records changed. The run record is `runs/rel2_release_run.rst`, and the change is
+recorded in `runs/m1_timing_models.rst`.
+
+What changed from release 1.0: the Liberty models. `write_timing_model` had left out the block's 5%
+variation (10% on the macros), so the models of release 1.0 showed 4.2 to 92.6 ps more slack than
+the block at every port, read as the hand-off check now reads them (run m1). Release 1.1 has a late
+and an early model (`read_liberty -max` and `-min`) of the functional and the scan-shift mode at SS
+and FF, whose arcs are read off the block's own derated paths and referred to the pins
+(`flow/views.tcl`, `flow/models.tcl`, derived in the plan, section Timing models), with a clock
+report beside each pair. The hand-off check times the block and the models port by port in both
+modes and fails a port bit more than 2 ps above or 15 ps below the block's own slack, a bit timed on
+one side only, or missing block figures; every bit came within 0.01 ps in runs m1 and rel2.
+`make handoff-faults` shows it failing on the models of release 1.0, on a port made 20 ps
+pessimistic, on a port without arcs, and on the two faults of release 1.0. The integration notes
+say how to read the models and which derates to apply, and give the port table.
+
+Open in release 1.1, each listed under "What is closed and what is open" above: slack is thin at SS
+setup (+1.4 ps) and FF hold (+3.4 ps); the first two passes of the ECO's incremental route still
+visit every worker; two mutants survive; the RTL assertion on the sustained shape fires on legal
+one-column shapes; the residual fetch reads one word past a block's end when `pad_bottom` is 0; and
+the models were read only by OpenSTA, one corner a session.
+
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its layout, views and figures come from the release run
+Release 1.0 is commit `fdd1109`. Its layout, views and figures come from the release run
 rel1: `make signoff RELEASE=1 THREADS=8 SIGNOFF_JOBS=12` in a clean clone of commit `7cdcacd` with
 an empty build folder, alone on the machine, in 4 h 45 min 44 s of wall time with a peak of
 35.3 GB (the ECO's detailed route). That one command built the block from synthesis to GDS and the
 hand-off views, ran the project's checks and the hand-off check, and ended with
 `signoff run signoff/irb.toml --release`, whose verdict was SIGNOFF PASS with `signoff/pending`
 empty. Every stage database is byte for byte that of run r7, the rebuilt views equal the committed
-`views/`, and no figure differs from sign-off run s4 (the release bars' record check passed 17 of
-17). Between commit `7cdcacd` and the tagged commit only documents and run records changed. The run
-record is `runs/rel1_release_run.rst`.
+`views/` of that commit, and no figure differs from sign-off run s4 (the release bars' record check
+passed 17 of 17). Between commit `7cdcacd` and commit `fdd1109` only documents and run records
+changed. The run record is `runs/rel1_release_run.rst`.
 
 Signed off by run rel1: the function (bench, coverage, mutants, gate-level bench, equivalence with
 the RTL), setup and hold in both modes at SS, TT and FF, the electrical limits, clock-pin slew and
@@ -140,12 +194,11 @@ port skew, routing, DRC (on 90 of the die's 450 windows, as sign-off draws them)
 drop at the M8 crossings, power, the outline and the goals, and the rebuilt views. The kit has no
 antenna rules, so no antenna check ran.
 
-Open in release 1.0, each listed under "What is closed and what is open" above: the Liberty models
-leave out the on-chip variation (+3.3 to +62.4 ps against the block's own timing); slack is thin at
-SS setup (+1.4 ps) and FF hold (+3.4 ps); the first two passes of the ECO's incremental route still
-visit every worker; two mutants survive; the RTL assertion on the sustained shape fires on legal
-one-column shapes; and the residual fetch reads one word past a block's end when `pad_bottom` is 0.
-None of these is fixed in release 1.0.
+Open in release 1.0: the Liberty models left out the on-chip variation, which release 1.1 mends;
+slack is thin at SS setup (+1.4 ps) and FF hold (+3.4 ps); the first two passes of the ECO's
+incremental route still visit every worker; two mutants survive; the RTL assertion on the sustained
+shape fires on legal one-column shapes; and the residual fetch reads one word past a block's end
+when `pad_bottom` is 0.
 
 ## Repository
 
@@ -160,7 +213,7 @@ None of these is fixed in release 1.0.
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make rules |
 | `scripts/` | Project checks that `signoff` does not make, and the hand-off check |
 | `signoff/` | Sign-off configuration, locked limits, IR feed points and the pending list |
-| `views/` | Hand-off LEF and SS and FF Liberty of the final database, written by `make views` |
+| `views/` | Hand-off LEF, late and early Liberty models of the functional and shift modes at SS and FF, and their clock reports, written by `make views` |
 | `doc/` | Interface specification, plan, integration notes and design review |
 | `runs/` | Table of runs, a record of each run that decided something, and the sign-off figures |
 
@@ -180,9 +233,10 @@ check. It takes about 12 minutes.
 | `make synth`, `make floorplan`, `make place` | The flow by stage, into `build/flow/main/` |
 | `make cts`, `make route` | Clock tree, then routing and fill, into `build/flow/back/` |
 | `make eco`, `make trim` | The ECO on the routed database, then the flavour trim that writes `build/irb/final/` |
-| `make gds`, `make views` | GDS and the hand-off views (LEF, SS and FF Liberty, netlist, SPEF, SDC) |
+| `make gds`, `make views` | GDS and the hand-off views (LEF, late and early Liberty models of both modes at SS and FF with their clock reports, netlist, SPEF, SDC) |
 | `make fourstate`, `make scan-shift`, `make back-checks` | The project's own checks |
-| `make handoff-check` | The hand-off check of the views |
+| `make handoff-check` | The hand-off check of the views, the timing models held to the block port by port |
+| `make handoff-faults` | The hand-off check on five faulty sets of views, each of which must fail it |
 | `make ci` | Everything that CI runs |
 | `make signoff` | The whole flow to GDS and views, the project's checks, the hand-off check and a full `signoff run` |
 | `make signoff RELEASE=1` | The same with the release bars on the sign-off run (`--release`, into `build/signoff/release/`): the release run |
@@ -191,7 +245,10 @@ check. It takes about 12 minutes.
 checkout over a kept build folder rebuilds nothing that is current. The detailed router needs
 about 33 GB, so it must not share a 48 GB machine with a sign-off run. From an empty build folder,
 `make signoff` took 4 h 46 min on 8 threads in the release run rel1 (alone on the machine), 2 h 30
-min of it in the two detailed routes, and its sign-off step 32.5 minutes at `SIGNOFF_JOBS=12`.
+min of it in the two detailed routes, and its sign-off step 32.5 minutes at `SIGNOFF_JOBS=12`. Over
+the build folder of run rel1, with only the views' scripts changed, `make signoff RELEASE=1` took
+48 min 19 s in the release run rel2: views 4.9 min, feed points and project checks 7.8 min, the
+hand-off check 4.3 min and the sign-off step 31.3 min.
 
 ## Tools
 
