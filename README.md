@@ -23,9 +23,8 @@ build folder of the release run rel1, rebuilt the views and ran the project's ch
 check and `signoff run signoff/irb.toml --release`, which ended at SIGNOFF PASS with
 `signoff/pending` empty. Every stage database up to the final one is that of run rel1, which built
 the block from synthesis in one command and repeated run r7 byte for byte (see the sections
-Release 1.1 and Release 1.0 below). Release 1.1 is the first commit whose README has the section
-Release 1.1, run from `aa63703`; release 1.0 is commit `fdd1109`, run from `7cdcacd`. The repository
-carries no release tags.
+Release 1.1 and Release 1.0 below). Release 1.1 is commit `c43a877`, run from `aa63703`; release 1.0 is commit `fdd1109`, run from
+`7cdcacd`. The repository carries no release tags.
 
 **RTL freeze.** The RTL is frozen at commit `ebf171e`. Later RTL changes need a reason from a
 report, a review or a failing test. The outline was sized at RTL freeze at 54% utilization from the
@@ -144,16 +143,16 @@ Open:
 
 ## Release 1.1
 
-Release 1.1 is the first commit whose README has this section. Its views and figures come from the
-release run rel2:
+Release 1.1 is commit `c43a877`. Its views and figures come from the release run rel2:
 `make signoff RELEASE=1 THREADS=8 SIGNOFF_JOBS=12` in a clean clone of commit `aa63703`, with
 `build/` linked to the build folder that the release run rel1 had left. Because every stage restarts
 on the content of its inputs, only the views, the IR feed points, the project's checks, the hand-off
 check and the sign-off step ran; every stage database up to the final one is that of run rel1, byte
 for byte and untouched, in 48 min 19 s of wall time with a peak of 12.6 GB. `signoff run signoff/irb.toml --release` ended at SIGNOFF PASS
 with `signoff/pending` empty, with every figure of sign-off run s4 (the record check) and the
-rebuilt views equal to the committed `views/`. Between commit `aa63703` and release 1.1 only
-documents and run records changed. The run record is `runs/rel2_release_run.rst`, and the change is
+rebuilt views equal to the committed `views/`. Between commit `aa63703` and commit `c43a877` only
+documents and run records changed; the later commit that names `c43a877` here changed only this
+README. The run record is `runs/rel2_release_run.rst`, and the change is
 recorded in `runs/m1_timing_models.rst`.
 
 What changed from release 1.0: the Liberty models. `write_timing_model` had left out the block's 5%
