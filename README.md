@@ -113,6 +113,15 @@ Open:
   modes.
 - `make handoff-faults` takes the models of release 1.0 from the repository's history (commit
   `fdd1109`), so it cannot run in a checkout without history.
+- The port budgets count from a reference register's arrival (`at_mean_arrival`), and OpenSTA takes
+  that arrival on the data path's side: late for a `-max` delay and early for a `-min` delay. At
+  the inputs that is the pessimistic side of the launch, but at the outputs it puts the NPU's
+  capture as late as possible for setup and as early as possible for hold, 46.3 ps (SS) and
+  29.2 ps (FF) more lenient than taking the other side. The block's constraints and the hand-off
+  check's NPU context both count so, which is why the models match the block; the models'
+  clock-to-output arcs themselves are late and early as they should be, and the stream outputs keep
+  223.2 ps of setup and 115.8 ps of hold slack at SS in that context (run rel2). Left as it stands,
+  since the constraints are frozen.
 - The incremental route of the ECO still visits every worker in its first two passes (29 and 27
   minutes of its 61 in run r7, 25 and 24 of its 54 in run rel1, with the same result). The cause
   given for the DRT-1231 stops of run e1 (a wire cut on its own pin at a worker's edge) fits what
@@ -151,8 +160,8 @@ check and the sign-off step ran; every stage database up to the final one is tha
 for byte and untouched, in 48 min 19 s of wall time with a peak of 12.6 GB. `signoff run signoff/irb.toml --release` ended at SIGNOFF PASS
 with `signoff/pending` empty, with every figure of sign-off run s4 (the record check) and the
 rebuilt views equal to the committed `views/`. Between commit `aa63703` and commit `c43a877` only
-documents and run records changed; the later commit that names `c43a877` here changed only this
-README. The run record is `runs/rel2_release_run.rst`, and the change is
+documents and run records changed; the later commits that name `c43a877` here and add to its open
+items changed only this README. The run record is `runs/rel2_release_run.rst`, and the change is
 recorded in `runs/m1_timing_models.rst`.
 
 What changed from release 1.0: the Liberty models. `write_timing_model` had left out the block's 5%
@@ -171,8 +180,9 @@ say how to read the models and which derates to apply, and give the port table.
 Open in release 1.1, each listed under "What is closed and what is open" above: slack is thin at SS
 setup (+1.4 ps) and FF hold (+3.4 ps); the first two passes of the ECO's incremental route still
 visit every worker; two mutants survive; the RTL assertion on the sustained shape fires on legal
-one-column shapes; the residual fetch reads one word past a block's end when `pad_bottom` is 0; and
-the models were read only by OpenSTA, one corner a session.
+one-column shapes; the residual fetch reads one word past a block's end when `pad_bottom` is 0; the
+models were read only by OpenSTA, one corner a session; and the output budgets take the reference
+register's arrival on the lenient side of the NPU's capture.
 
 ## Release 1.0
 
