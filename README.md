@@ -160,8 +160,8 @@ check and the sign-off step ran; every stage database up to the final one is tha
 for byte and untouched, in 48 min 19 s of wall time with a peak of 12.6 GB. `signoff run signoff/irb.toml --release` ended at SIGNOFF PASS
 with `signoff/pending` empty, with every figure of sign-off run s4 (the record check) and the
 rebuilt views equal to the committed `views/`. Between commit `aa63703` and commit `c43a877` only
-documents and run records changed; the later commits that name `c43a877` here and add to its open
-items changed only this README. The run record is `runs/rel2_release_run.rst`, and the change is
+documents and run records changed; the later commits that name `c43a877` here, add to its open
+items and add a by-hand trial to the record of run m1 changed only this README and that record. The run record is `runs/rel2_release_run.rst`, and the change is
 recorded in `runs/m1_timing_models.rst`.
 
 What changed from release 1.0: the Liberty models. `write_timing_model` had left out the block's 5%
