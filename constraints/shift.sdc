@@ -29,8 +29,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Hold scan shift on, so that every register shifts
-set_case_analysis 1 [irb_get get_ports scan_en]
+# scan_en stays free, so that shift and capture paths are both timed at the shift clock and scan_en itself
+# is timed to every scan flop and clock gate. Held at 1, it would stop every clock edge at the eight clock gates.
 
 # Boundary drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
@@ -64,6 +64,15 @@ set_input_delay {*}$apb_arrival -min 0 $apb_inputs
 set apb_outputs [irb_get get_ports {apb_prdata[*] apb_pready apb_pslverr irq scan_out[15]}]
 set_output_delay {*}$apb_arrival -max 2000 $apb_outputs
 set_output_delay {*}$apb_arrival -min 0 $apb_outputs
+
+# scan_en, against each domain's clock
+set_input_delay {*}$apb_arrival -max 2000 -add_delay [irb_get get_ports scan_en]
+set_input_delay {*}$apb_arrival -min 0 -add_delay [irb_get get_ports scan_en]
+
+# The tester sets scan_en against each clock, and each domain's scan flops and clock gates are timed against
+# their own clock's delay above. Neither delay is paired with the other domain's registers.
+set_false_path -from [irb_get get_clocks core_clk] -through [irb_get get_ports scan_en] -to [irb_get get_clocks apb_pclk]
+set_false_path -from [irb_get get_clocks apb_pclk] -through [irb_get get_ports scan_en] -to [irb_get get_clocks core_clk]
 
 # The resets are asynchronous and reach each domain only through a synchronizer's first stage.
 # Bound them to one shift period, which holds their 2 ns input budget, and leave hold to the synchronizer.

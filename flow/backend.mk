@@ -6,10 +6,10 @@ VIEWS_DIR := build/irb/views
 PLACED_ODB ?= $(FLOW_OUT)/6_place_detail.odb
 KLAYOUT ?= klayout
 BACK_ENV = FLOW_OUT=$(BACK_OUT) THREADS=$(THREADS) PLACED_ODB=$(PLACED_ODB) FINAL_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR)
-BACK_COMMON = flow/settings.tcl flow/common.tcl flow/corners.tcl constraints/func.sdc
+BACK_COMMON = flow/settings.tcl flow/common.tcl flow/corners.tcl constraints/func.sdc constraints/shift.sdc flow/shift.tcl
 OPENROAD_RUN = $(OPENROAD) -no_init -exit -threads $(THREADS)
 
-.PHONY: cts route eco trim detail-route gds views check-insertion check-utilization check-slvt back-checks FORCE
+.PHONY: cts route eco trim detail-route gds views check-insertion check-utilization check-slvt check-coverage back-checks FORCE
 FORCE:
 
 cts: $(BACK_OUT)/7_cts.odb
@@ -18,7 +18,7 @@ eco: $(BACK_OUT)/11_eco.odb
 trim: $(FINAL_DIR)/irb_top.odb
 gds: $(FINAL_DIR)/irb_top.gds
 views: $(BACK_OUT)/models.done $(VIEWS_DIR)/irb_top.gds
-back-checks: check-insertion check-utilization check-slvt
+back-checks: check-insertion check-utilization check-slvt check-coverage
 
 # Each stage waits on a stamp that holds the checksums of its inputs. The stamp is rewritten only when
 # they change, so a file that is touched or rebuilt with the same content starts nothing.
@@ -29,20 +29,23 @@ $(BACK_OUT)/$(1).sha: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-# Clock tree and timing repair at both corners
+# Clock tree and timing repair at both corners, in each mode
 $(eval $(call content_stamp,cts,$(PLACED_ODB) flow/cts.tcl $(BACK_COMMON)))
 $(BACK_OUT)/7_cts.odb: $(BACK_OUT)/cts.sha
 	$(BACK_ENV) $(OPENROAD_RUN) -log $(BACK_OUT)/cts.log flow/cts.tcl
+	SHIFT_STAGE=cts $(BACK_ENV) $(OPENROAD_RUN) -log $(BACK_OUT)/shift_cts.log flow/shift.tcl || { rm -f $@; exit 1; }
 
 # Global and detailed routing and fill
 $(eval $(call content_stamp,route,$(BACK_OUT)/7_cts.odb flow/route.tcl flow/extract.tcl $(BACK_COMMON)))
 $(BACK_OUT)/10_route.odb: $(BACK_OUT)/route.sha
 	$(BACK_ENV) $(OPENROAD_RUN) -log $(BACK_OUT)/route.log flow/route.tcl
+	SHIFT_STAGE=route $(BACK_ENV) $(OPENROAD_RUN) -log $(BACK_OUT)/shift_route.log flow/shift.tcl || { rm -f $@; exit 1; }
 $(BACK_OUT)/10_route.spef: $(BACK_OUT)/10_route.odb
 
-# Clock slew, stream clock delay, port buffers, slew and hold repair on extracted parasitics
+# Shift repair, then clock slew, stream clock delay, port buffers, slew and hold repair on extracted parasitics
 $(eval $(call content_stamp,eco,$(BACK_OUT)/10_route.odb $(BACK_OUT)/10_route.spef flow/eco.tcl flow/stream.tcl flow/extract.tcl $(BACK_COMMON)))
 $(BACK_OUT)/11_eco.odb: $(BACK_OUT)/eco.sha
+	SHIFT_STAGE=eco $(BACK_ENV) $(OPENROAD_RUN) -log $(BACK_OUT)/shift_eco.log flow/shift.tcl
 	$(BACK_ENV) $(OPENROAD_RUN) -log $(BACK_OUT)/eco.log flow/eco.tcl
 $(BACK_OUT)/11_eco.spef: $(BACK_OUT)/11_eco.odb
 
@@ -50,6 +53,7 @@ $(BACK_OUT)/11_eco.spef: $(BACK_OUT)/11_eco.odb
 $(eval $(call content_stamp,trim,$(BACK_OUT)/11_eco.odb $(BACK_OUT)/11_eco.spef flow/trim.tcl flow/stream.tcl flow/flavour.tcl flow/extract.tcl $(BACK_COMMON)))
 $(FINAL_DIR)/irb_top.odb: $(BACK_OUT)/trim.sha
 	$(BACK_ENV) $(OPENROAD_RUN) -log $(BACK_OUT)/trim.log flow/trim.tcl
+	SHIFT_STAGE=final $(BACK_ENV) $(OPENROAD_RUN) -log $(BACK_OUT)/shift_final.log flow/shift.tcl || { rm -f $@; exit 1; }
 $(FINAL_DIR)/irb_top.def $(FINAL_DIR)/irb_top.v $(BACK_OUT)/final.spef: $(FINAL_DIR)/irb_top.odb
 
 # Detailed routing again from the saved global route
@@ -94,3 +98,15 @@ check-utilization: $(FINAL_DIR)/irb_top.odb
 	UTILIZATION_ODB=$< $(OPENROAD) -no_init -exit -log $(BACK_OUT)/check_utilization.log scripts/utilization.tcl
 check-slvt: $(FINAL_DIR)/irb_top.odb
 	SLVT_ODB=$< $(OPENROAD) -no_init -exit -log $(BACK_OUT)/check_slvt.log scripts/slvt_share.tcl
+
+# What each mode's sign-off constraints time, at both corners side by side
+check-coverage: $(FINAL_DIR)/irb_top.odb $(VIEWS_DIR)/irb_top.lef
+	status=0; pids=""; \
+	for view in func_ss func_ff shift_ss shift_ff; do \
+	  ( COVER_MODE=$${view%_*} COVER_CORNER=$${view#*_} COVER_STRICT=1 COVER_ODB=$(FINAL_DIR)/irb_top.odb \
+	    COVER_SPEF=$(VIEWS_DIR)/irb_top_$${view#*_}.spef COVER_OUT=$(BACK_OUT)/coverage \
+	    $(OPENROAD) -no_init -exit -threads 2 -log $(BACK_OUT)/check_coverage_$$view.log scripts/timing_coverage.tcl > /dev/null ) & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "^coverage: .*\(clocked\|ports with\|scan_en timed\|WNS\)\|^PASS\|^FAIL" $(foreach view,func_ss func_ff shift_ss shift_ff,$(BACK_OUT)/check_coverage_$(view).log); \
+	exit $$status

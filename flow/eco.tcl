@@ -5,19 +5,20 @@ source flow/extract.tcl
 source flow/stream.tcl
 set corners {ss ff}
 set ::clock_tree_built 1
-open_corners $out_dir/10_route.odb $corners
+open_corners $out_dir/10_route_shift.odb $corners
 require_constrained eco
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Time on the routed stage's extracted parasitics
+# Time on the routed stage's extracted parasitics. The shift repair's new nets have none, but they carry
+# scan_en, which the functional constraints hold constant.
 foreach corner $corners {
   read_spef -corner $corner $out_dir/10_route.spef
 }
 report_corners eco_start $corners
 
-# Note where every cell stands and its size, and what every net connects, to find what the change moves or
-# reconnects; a flavour swap keeps both
+# Take where every cell stood and its size, and what every net connected, from before the shift repair, to
+# find what either change moves or reconnects; a flavour swap keeps both
 remove_fillers
 proc footprint {inst} {
   set master [$inst getMaster]
@@ -29,14 +30,17 @@ proc connections {net} {
   return [lsort $pins]
 }
 set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [footprint $inst]
-}
 set connected {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} { dict set connected [$net getName] [connections $net] }
-}
+source $out_dir/10_route_shift_before.tcl
 global_route -start_incremental
+
+# Touch the cells that the shift repair added or resized, so that the incremental global route takes their nets
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [footprint $inst]} {
+    $inst setLocation {*}[$inst getLocation]
+  }
+}
 
 # Location of a set of pins, in um
 proc centroid {pins} {

@@ -113,30 +113,6 @@ proc ::irb_model::clock_pin_arrivals {} {
   return $found
 }
 
-# Scan shift holds scan_en at 1. OpenSTA passes no clock edge through an integrated clock gate whose SE (or
-# ENA) is held at 1, so with the constant at the port the registers behind the eight clock gates go untimed.
-# Hold it at 1 at every scan flop's SE pin instead, leave the gates' SE pins free, and take the gates' enables
-# out of timing, since in shift every gate passes the clock. scan_en itself stays untimed, as with the constant.
-proc ::irb_model::shift_through_gates {} {
-  set port [get_ports scan_en]
-  unset_case_analysis $port
-  set flop_pins {}
-  set gate_pins {}
-  foreach pin [get_pins -hierarchical */SE] {
-    set cell [get_full_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
-    if {[string match */ICG* $cell]} {
-      lappend gate_pins $pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == ENA"]
-    } else {
-      lappend flop_pins $pin
-    }
-  }
-  if {![llength $gate_pins] || ![llength $flop_pins]} { error "timing model: found [llength $flop_pins] scan enable pins and [llength $gate_pins] clock gate enable pins" }
-  set_case_analysis 1 $flop_pins
-  set_false_path -to $gate_pins
-  set_false_path -from $port
-  puts "timing model: scan_en held at 1 on [llength $flop_pins] scan flop pins; [llength $gate_pins] clock gate enable pins out of timing"
-}
-
 # Input arcs: {port {clock {setup|hold {rise|fall {clocked|ignore_latency ps}}}}}, the worst over the port's
 # path ends of each kind, from the input delay
 proc ::irb_model::input_arcs {clock_pins} {

@@ -173,7 +173,6 @@ if {[llength $kit_lib] != 1} { error "views: no single INVBUF LVT $label library
 if {![regexp {default_max_transition : ([0-9.]+);} [exec zcat [lindex $kit_lib 0]] -> max_slew]} { error "views: no default_max_transition in $kit_lib" }
 
 # Read every arc off the block's own derated paths (flow/timing_model.tcl; derivation in the plan)
-if {$mode eq "shift"} { ::irb_model::shift_through_gates }
 set clock_pins [::irb_model::clock_pin_arrivals]
 set inputs [::irb_model::input_arcs $clock_pins]
 set outputs [::irb_model::output_arcs $clock_pins]

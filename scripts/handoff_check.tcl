@@ -562,11 +562,6 @@ if {$step eq "block"} {
   read_spef $spef
   # The clocks share no period and every path between them is bounded by an exception
   suppress_message STA 1010
-  # In shift, clock the registers behind the clock gates as the models do (flow/timing_model.tcl)
-  if {$mode eq "shift"} {
-    source flow/timing_model.tcl
-    ::irb_model::shift_through_gates
-  }
   set slacks [port_slacks]
   set handle [open $block_file w]
   set timed 0
@@ -627,7 +622,7 @@ foreach clock {core_clk apb_pclk} {
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 set_propagated_clock [all_clocks]
-set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+if {$mode eq "func"} { set_case_analysis 0 [get_ports scan_en] }
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 set_timing_derate -cell_delay -early 0.95
@@ -668,6 +663,13 @@ foreach {direction clock max patterns} $budgets {
     set_output_delay -clock $clock -reference_pin $reference -max [expr {$max - $late($clock)}] $ports
     set_output_delay -clock $clock -reference_pin $reference -min [expr {-$early($clock)}] $ports
   }
+}
+if {$mode eq "shift"} {
+  set reference [get_pins u_irb/apb_pclk]
+  set_input_delay -clock apb_pclk -reference_pin $reference -max [expr {$late(apb_pclk) + 2000}] -add_delay [get_ports scan_en]
+  set_input_delay -clock apb_pclk -reference_pin $reference -min $early(apb_pclk) -add_delay [get_ports scan_en]
+  set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks apb_pclk]
+  set_false_path -from [get_clocks apb_pclk] -through [get_ports scan_en] -to [get_clocks core_clk]
 }
 set resets [get_ports {core_rst_n apb_presetn}]
 set_max_delay $reset_bound -ignore_clock_latency -from $resets
