@@ -30,30 +30,30 @@ $(BACK_OUT)/$(1).sha: $(2) FORCE
 endef
 
 # Clock tree and timing repair at both corners, in each mode
-$(eval $(call content_stamp,cts,$(PLACED_ODB) flow/cts.tcl $(BACK_COMMON)))
+$(eval $(call content_stamp,cts,$(PLACED_ODB) flow/cts.tcl flow/shift_stage.tcl $(BACK_COMMON)))
 $(BACK_OUT)/7_cts.odb: $(BACK_OUT)/cts.sha
 	$(BACK_ENV) $(OPENROAD_RUN) -log $(BACK_OUT)/cts.log flow/cts.tcl
-	SHIFT_STAGE=cts $(BACK_ENV) $(OPENROAD_RUN) -log $(BACK_OUT)/shift_cts.log flow/shift.tcl || { rm -f $@; exit 1; }
+	SHIFT_STAGE=cts $(BACK_ENV) $(OPENROAD_RUN) -log $(BACK_OUT)/shift_cts.log flow/shift_stage.tcl || { rm -f $@; exit 1; }
 
 # Global and detailed routing and fill
-$(eval $(call content_stamp,route,$(BACK_OUT)/7_cts.odb flow/route.tcl flow/extract.tcl $(BACK_COMMON)))
+$(eval $(call content_stamp,route,$(BACK_OUT)/7_cts.odb flow/route.tcl flow/extract.tcl flow/shift_stage.tcl $(BACK_COMMON)))
 $(BACK_OUT)/10_route.odb: $(BACK_OUT)/route.sha
 	$(BACK_ENV) $(OPENROAD_RUN) -log $(BACK_OUT)/route.log flow/route.tcl
-	SHIFT_STAGE=route $(BACK_ENV) $(OPENROAD_RUN) -log $(BACK_OUT)/shift_route.log flow/shift.tcl || { rm -f $@; exit 1; }
+	SHIFT_STAGE=route $(BACK_ENV) $(OPENROAD_RUN) -log $(BACK_OUT)/shift_route.log flow/shift_stage.tcl || { rm -f $@; exit 1; }
 $(BACK_OUT)/10_route.spef: $(BACK_OUT)/10_route.odb
 
 # Shift repair, then clock slew, stream clock delay, port buffers, slew and hold repair on extracted parasitics
-$(eval $(call content_stamp,eco,$(BACK_OUT)/10_route.odb $(BACK_OUT)/10_route.spef flow/eco.tcl flow/stream.tcl flow/extract.tcl $(BACK_COMMON)))
+$(eval $(call content_stamp,eco,$(BACK_OUT)/10_route.odb $(BACK_OUT)/10_route.spef flow/eco.tcl flow/eco_shift.tcl flow/stream.tcl flow/extract.tcl $(BACK_COMMON)))
 $(BACK_OUT)/11_eco.odb: $(BACK_OUT)/eco.sha
-	SHIFT_STAGE=eco $(BACK_ENV) $(OPENROAD_RUN) -log $(BACK_OUT)/shift_eco.log flow/shift.tcl
+	$(BACK_ENV) $(OPENROAD_RUN) -log $(BACK_OUT)/shift_eco.log flow/eco_shift.tcl
 	$(BACK_ENV) $(OPENROAD_RUN) -log $(BACK_OUT)/eco.log flow/eco.tcl
 $(BACK_OUT)/11_eco.spef: $(BACK_OUT)/11_eco.odb
 
 # Stream clock trim by flavour, and the final database
-$(eval $(call content_stamp,trim,$(BACK_OUT)/11_eco.odb $(BACK_OUT)/11_eco.spef flow/trim.tcl flow/stream.tcl flow/flavour.tcl flow/extract.tcl $(BACK_COMMON)))
+$(eval $(call content_stamp,trim,$(BACK_OUT)/11_eco.odb $(BACK_OUT)/11_eco.spef flow/trim.tcl flow/stream.tcl flow/flavour.tcl flow/extract.tcl flow/shift_stage.tcl $(BACK_COMMON)))
 $(FINAL_DIR)/irb_top.odb: $(BACK_OUT)/trim.sha
 	$(BACK_ENV) $(OPENROAD_RUN) -log $(BACK_OUT)/trim.log flow/trim.tcl
-	SHIFT_STAGE=final $(BACK_ENV) $(OPENROAD_RUN) -log $(BACK_OUT)/shift_final.log flow/shift.tcl || { rm -f $@; exit 1; }
+	SHIFT_STAGE=final $(BACK_ENV) $(OPENROAD_RUN) -log $(BACK_OUT)/shift_final.log flow/shift_stage.tcl || { rm -f $@; exit 1; }
 $(FINAL_DIR)/irb_top.def $(FINAL_DIR)/irb_top.v $(BACK_OUT)/final.spef: $(FINAL_DIR)/irb_top.odb
 
 # Detailed routing again from the saved global route
