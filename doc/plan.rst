@@ -413,7 +413,7 @@ Clock            Period              Notes
 ``core_clk``     889 ps              Every engine register, the register file and the macros
 ``apb_pclk``     5 ns                Asynchronous to ``core_clk``, the APB side of the bridge and
                                      ``irq``
-Both in shift    4 ns                ``scan_en`` held at 1
+Both in shift    4 ns                ``scan_en`` free, timed against each clock
 ===============  ==================  =============================================================
 
 Every reset port goes through a synchronizer in its own domain, with three stages for
@@ -475,6 +475,68 @@ rounding word, for example ``u_expand.u_requant.raised[7]`` and ``half_step[31]`
 their tie value. Every remaining constant load gets a tie cell of its own, because one tie cell
 shared across the block gave a 394 ps edge at its far loads (run e2). Equivalence is checked on the
 netlist that results.
+
+Scan shift timing
+~~~~~~~~~~~~~~~~~
+
+Shift is timed at 250 MHz on both clocks with ``scan_en`` left free. Three ways of timing it were
+compared on the final database of release 1.1 (runs m1 and m2):
+
+=====================================  ==========================  ===============================
+``scan_en`` in the shift constraints   Registers with a clock       ``scan_en`` timed to
+=====================================  ==========================  ===============================
+Held at 1 at the port (release 1.1)    478 of 12,378               No pin
+Held at 1 at the scan flops' SE pins   12,378                      The eight clock gates only
+Free                                   12,378                      All 12,378 flops and 8 gates
+=====================================  ==========================  ===============================
+
+With ``scan_en`` held at 1 at the port, the constant reaches the SE pins of the eight clock gates, and
+OpenSTA with the kit's Liberty passes no rising edge through an ICG whose SE is 1. The registers
+behind the gates then have no clock in the flow's, the models' and the hand-off check's sessions, and
+88 of the 298 ports have no timed path. Holding it at the flops' SE pins clocks every register but
+leaves ``scan_en`` to the flops untimed, although a tester switches it between shift and capture.
+Left free, ``scan_en`` is timed to every SE pin, and every register is clocked.
+
+A free ``scan_en`` also times the functional paths at the shift clock. Their setup has more time than
+in the functional mode (4 ns against 889 ps on ``core_clk``, and at least 685 ps of slack on the APB
+paths at 4 ns), and their hold checks are the functional ones: the same hold uncertainty, the same
+``-min`` port delays and, since the same registers are clocked, the same reference registers
+(``u_depthwise.buffer[443]`` at SS and ``u_depthwise.u_requant.held_scale[97]`` at FF in both modes).
+So the shift mode adds to the functional one only the paths from ``scan_en``, the 4 ns port budgets
+and the APB paths at 4 ns.
+
+A tester sets ``scan_en`` against both clocks, so the port has an input delay against each domain's
+reference register, 2.0 ns ``-max`` and 0 ``-min`` as for every shift input. Each domain's flops and
+gates are timed against their own clock's delay, and a false path from each clock's delay through
+``scan_en`` to the other clock's registers keeps the two delays from pairing across the domains.
+Without it, the 78 APB flops' SE pins came under the 889 ps bound between the clocks and missed it by
+up to 1,972 ps (run m2), a path that no tester drives.
+
+``scan_en`` reaches 12,378 flop and 8 gate SE pins. The placement stage (``flow/resize.tcl``) gives it a
+tree ahead of ``repair_design``: one leaf buffer (BUFx12f) for each occupied tile of a 16 x 12 grid
+over the core and one branch buffer for each tile of a 4 x 3 grid, each at the centre of its loads.
+Left to ``repair_design``, the net became a chain of 30 repeaters across the block, which reached
+its last flop 2.34 ns after the port at SS once routed and missed the shift budget by 470 ps, while the
+flops next to the port buffer missed hold by 17.4 ps at FF (run m2).
+
+Each OpenROAD session holds one mode's port delays, so the flow times shift in sessions of its own
+(``flow/shift_stage.tcl``, ``flow/eco_shift.tcl``):
+
+===============================  ==========================================================
+Stage                            Shift timing
+===============================  ==========================================================
+Clock tree                       Setup and hold repaired at the functional 10 ps margin, on
+                                 placement parasitics, after the functional repair
+Routing                          Reported on the extraction
+Routed ECO                       Setup and hold repaired on the routed extraction ahead of
+                                 the functional ECO, which legalizes and routes both changes
+Final database                   Reported on the extraction; a miss stops the flow
+===============================  ==========================================================
+
+The repair after global routing times the functional mode alone, since global and detailed routing
+run in one session. ``scripts/timing_coverage.tcl`` (``make check-coverage``) counts, for each mode
+and corner on the final database, the registers, macros and clock gates that the clock reaches, the
+ports with a timed path and the SE pins timed from ``scan_en``, and fails on any that are left out.
 
 Floorplan
 ---------
@@ -777,16 +839,9 @@ The clock report beside each pair gives the insertion by group, the clock's arri
 behind the BUFx2, and the early and late insertion of the reference register to which the block's
 constraints refer the port budgets.
 
-In shift the constraints hold ``scan_en`` at 1 at the port. OpenSTA then passes no clock edge
-through the eight integrated clock gates, whose SE pin the constant reaches, and leaves every
-register behind them unclocked: 88 ports would have no timed path. The models' sessions and the
-hand-off check's own timing of the block in shift therefore hold ``scan_en`` at 1 at the 12,378 scan
-flops' SE pins instead, leave the gates' SE pins free, and take the gates' enables out of timing,
-since every gate passes the clock in shift. ``scan_en`` stays untimed, as with the constant. The
-constraints choose the shift reference register when they are read, before this, among the 400
-registers that OpenSTA then clocks, so at SS the shift budgets count from a register 17.5 ps (early)
-and 13.9 ps (late) later than the functional one; the block's shift figures and the models share
-that reference.
+The shift models read the shift constraints as they stand. ``scan_en`` is free there, so every
+register is clocked, and ``scan_en`` gets setup and hold arcs against each clock. Each input arc
+counts from the input delay of the path's own launching clock, since ``scan_en`` has one for each.
 
 The hand-off check reads the two models of a mode and corner around one instance, with the
 specification's clocks and margins at its pins, the BUFx2 on every input and 4 fF on every output,

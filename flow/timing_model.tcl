@@ -63,13 +63,15 @@ proc ::irb_model::port_pin {port} {
   return [sta::get_port_pin_error port $port]
 }
 
-# Extreme arrival (seconds) of one transition over the tags at a pin; empty without one
-proc ::irb_model::pin_arrival {pin rf side} {
+# Extreme arrival (seconds) of one transition over the tags at a pin, of one clock if named; empty without one
+proc ::irb_model::pin_arrival {pin rf side {clock ""}} {
   set found {}
   foreach vertex [$pin vertices] {
     set paths [$vertex path_iterator $rf $side]
     while {[$paths has_next]} {
-      set arrival [[$paths next] arrival]
+      set path [$paths next]
+      if {$clock ne "" && [lsearch -exact [split [$path tag]] $clock] < 0} continue
+      set arrival [$path arrival]
       if {$found eq "" || ($side eq "max" && $arrival > $found) || ($side eq "min" && $arrival < $found)} { set found $arrival }
     }
     $paths finish
@@ -122,10 +124,12 @@ proc ::irb_model::input_arcs {clock_pins} {
     if {[sta::is_clock_src [port_pin $port]]} continue
     foreach rf {rise fall} {
       foreach side {max min} {
-        set start [pin_arrival [port_pin $port] $rf $side]
-        if {$start eq ""} continue
+        if {[pin_arrival [port_pin $port] $rf $side] eq ""} continue
         foreach path_end [find_timing_paths -${rf}_from $port -path_delay $side -group_path_count 100000 -endpoint_path_count 1] {
           if {[$path_end is_unconstrained]} continue
+          # Count from the input delay of the path's own launching clock (scan_en has one for each clock)
+          set start [pin_arrival [port_pin $port] $rf $side [get_name [get_property $path_end startpoint_clock]]]
+          if {$start eq ""} { error "timing model: no arrival at $name from [get_name [get_property $path_end startpoint_clock]]" }
           if {[$path_end is_output_delay]} { error "timing model: $name reaches output [get_full_name [$path_end pin]] through logic, which the model does not carry" }
           if {![$path_end is_check] && ![$path_end is_path_delay] && ![$path_end is_gated_clock]} {
             error "timing model: $name ends at [get_full_name [$path_end pin]] in a check of a kind that the model does not carry"
