@@ -9,7 +9,7 @@ BACK_ENV = FLOW_OUT=$(BACK_OUT) THREADS=$(THREADS) PLACED_ODB=$(PLACED_ODB) FINA
 BACK_COMMON = flow/settings.tcl flow/common.tcl flow/corners.tcl constraints/func.sdc constraints/shift.sdc flow/shift.tcl
 OPENROAD_RUN = $(OPENROAD) -no_init -exit -threads $(THREADS)
 
-.PHONY: cts route eco trim detail-route gds views check-insertion check-utilization check-slvt check-coverage back-checks FORCE
+.PHONY: cts route eco trim detail-route gds views check-insertion check-utilization check-slvt check-coverage coverage-faults back-checks FORCE
 FORCE:
 
 cts: $(BACK_OUT)/7_cts.odb
@@ -98,6 +98,19 @@ check-utilization: $(FINAL_DIR)/irb_top.odb
 	UTILIZATION_ODB=$< $(OPENROAD) -no_init -exit -log $(BACK_OUT)/check_utilization.log scripts/utilization.tcl
 check-slvt: $(FINAL_DIR)/irb_top.odb
 	SLVT_ODB=$< $(OPENROAD) -no_init -exit -log $(BACK_OUT)/check_slvt.log scripts/slvt_share.tcl
+
+# The coverage check on the shift constraints of release 1.1 (commit aa63703), which held scan_en at 1:
+# it must fail
+coverage-faults: $(FINAL_DIR)/irb_top.odb $(VIEWS_DIR)/irb_top.lef
+	mkdir -p $(BACK_OUT)/coverage_faults
+	git show aa63703:constraints/shift.sdc > $(BACK_OUT)/coverage_faults/shift_release_1.1.sdc
+	if COVER_MODE=shift COVER_CORNER=ss COVER_STRICT=1 COVER_SDC=$(BACK_OUT)/coverage_faults/shift_release_1.1.sdc \
+	    COVER_ODB=$(FINAL_DIR)/irb_top.odb COVER_SPEF=$(VIEWS_DIR)/irb_top_ss.spef COVER_OUT=$(BACK_OUT)/coverage_faults \
+	    $(OPENROAD) -no_init -exit -threads 2 -log $(BACK_OUT)/coverage_faults/shift_ss.log scripts/timing_coverage.tcl > /dev/null; then \
+	  echo "coverage-faults: the release 1.1 shift constraints passed the coverage check"; exit 1; \
+	fi
+	grep -h "^coverage: .*\(clocked\|ports with\|scan_en timed\)\|^FAIL" $(BACK_OUT)/coverage_faults/shift_ss.log
+	@echo "coverage-faults: the release 1.1 shift constraints failed the coverage check"
 
 # What each mode's sign-off constraints time, at both corners side by side
 check-coverage: $(FINAL_DIR)/irb_top.odb $(VIEWS_DIR)/irb_top.lef
