@@ -70,9 +70,13 @@ set_input_delay {*}$apb_arrival -max 2000 -add_delay [irb_get get_ports scan_en]
 set_input_delay {*}$apb_arrival -min 0 -add_delay [irb_get get_ports scan_en]
 
 # The tester sets scan_en against each clock, and each domain's scan flops and clock gates are timed against
-# their own clock's delay above. Neither delay is paired with the other domain's registers.
-set_false_path -from [irb_get get_clocks core_clk] -through [irb_get get_ports scan_en] -to [irb_get get_clocks apb_pclk]
-set_false_path -from [irb_get get_clocks apb_pclk] -through [irb_get get_ports scan_en] -to [irb_get get_clocks core_clk]
+# their own clock's delay above. Paired with the other domain's registers, each delay is a crossing: bound it
+# to one shift period, which holds the 2 ns input budget, and leave hold to the other clock's own delay.
+set scan_enable [irb_get get_ports scan_en]
+set_max_delay 4000 -ignore_clock_latency -from [irb_get get_clocks core_clk] -through $scan_enable -to [irb_get get_clocks apb_pclk]
+set_max_delay 4000 -ignore_clock_latency -from [irb_get get_clocks apb_pclk] -through $scan_enable -to [irb_get get_clocks core_clk]
+set_false_path -hold -from [irb_get get_clocks core_clk] -through $scan_enable -to [irb_get get_clocks apb_pclk]
+set_false_path -hold -from [irb_get get_clocks apb_pclk] -through $scan_enable -to [irb_get get_clocks core_clk]
 
 # The resets are asynchronous and reach each domain only through a synchronizer's first stage.
 # Bound them to one shift period, which holds their 2 ns input budget, and leave hold to the synchronizer.

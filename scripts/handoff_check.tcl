@@ -668,8 +668,10 @@ if {$mode eq "shift"} {
   set reference [get_pins u_irb/apb_pclk]
   set_input_delay -clock apb_pclk -reference_pin $reference -max [expr {$late(apb_pclk) + 2000}] -add_delay [get_ports scan_en]
   set_input_delay -clock apb_pclk -reference_pin $reference -min $early(apb_pclk) -add_delay [get_ports scan_en]
-  set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks apb_pclk]
-  set_false_path -from [get_clocks apb_pclk] -through [get_ports scan_en] -to [get_clocks core_clk]
+  set_max_delay 4000 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks apb_pclk]
+  set_max_delay 4000 -ignore_clock_latency -from [get_clocks apb_pclk] -through [get_ports scan_en] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks apb_pclk]
+  set_false_path -hold -from [get_clocks apb_pclk] -through [get_ports scan_en] -to [get_clocks core_clk]
 }
 set resets [get_ports {core_rst_n apb_presetn}]
 set_max_delay $reset_bound -ignore_clock_latency -from $resets
