@@ -119,6 +119,7 @@ proc ::irb_model::clock_pin_arrivals {} {
 # path ends of each kind, from the input delay
 proc ::irb_model::input_arcs {clock_pins} {
   set arcs {}
+  set slacks {}
   foreach port [all_inputs] {
     set name [get_full_name $port]
     if {[sta::is_clock_src [port_pin $port]]} continue
@@ -154,6 +155,28 @@ proc ::irb_model::input_arcs {clock_pins} {
           if {![dict exists $arcs $name $clock $check $rf $kind] || $value > [dict get $arcs $name $clock $check $rf $kind]} {
             dict set arcs $name $clock $check $rf $kind $value
           }
+          set slack [ps [$path_end slack]]
+          if {![dict exists $slacks $name $clock $check $rf $kind] || $slack < [dict get $slacks $name $clock $check $rf $kind]} {
+            dict set slacks $name $clock $check $rf $kind $slack
+          }
+        }
+      }
+    }
+  }
+
+  # A port timed against one clock both ways (scan_en in shift: from that clock's own delay, and under the
+  # bound on the other clock's delay) gets one arc, the clocked one. Where the bound leaves less slack, the
+  # clocked arc grows by the difference, so that the port's worst slack stays the block's.
+  dict for {name clocks} $arcs {
+    dict for {clock checks} $clocks {
+      dict for {check edges} $checks {
+        dict for {rf kinds} $edges {
+          if {![dict exists $kinds clocked] || ![dict exists $kinds ignore_latency]} continue
+          set short [expr {[dict get $slacks $name $clock $check $rf clocked] - [dict get $slacks $name $clock $check $rf ignore_latency]}]
+          if {$short > 0} {
+            dict set arcs $name $clock $check $rf clocked [expr {[dict get $kinds clocked] + $short}]
+          }
+          dict unset arcs $name $clock $check $rf ignore_latency
         }
       }
     }

@@ -105,8 +105,8 @@ reason = "the latency counter saturates only after the five-cycle row assertion 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "apb_presetn"]
-modes = ["func"]
-reason = "asynchronous reset pins; core_rst_n enters u_core_reset_sync and u_apb.u_core_pin_sync, apb_presetn only u_apb.u_apb_reset_sync"
+modes = ["func", "shift"]
+reason = "asynchronous reset pins; core_rst_n enters u_core_reset_sync and u_apb.u_core_pin_sync, apb_presetn only u_apb.u_apb_reset_sync; shift leaves scan_en free, so the same paths are seen there"
 
 [[crossing]]
 scheme = "synchroniser"
