@@ -507,10 +507,15 @@ and the APB paths at 4 ns.
 
 A tester sets ``scan_en`` against both clocks, so the port has an input delay against each domain's
 reference register, 2.0 ns ``-max`` and 0 ``-min`` as for every shift input. Each domain's flops and
-gates are timed against their own clock's delay, and a false path from each clock's delay through
-``scan_en`` to the other clock's registers keeps the two delays from pairing across the domains.
-Without it, the 78 APB flops' SE pins came under the 889 ps bound between the clocks and missed it by
-up to 1,972 ps (run m2), a path that no tester drives.
+gates are timed for setup and hold against their own clock's delay. Paired with the other domain's
+registers, each delay is a crossing, so it is bounded to one shift period (``set_max_delay 4000
+-ignore_clock_latency``, with hold left to the own clock's delay), which holds the 2.0 ns budget.
+Under the general 889 ps bound between the clocks, the 78 APB flops' SE pins missed by up to
+1,972 ps (run m2), and sign-off's constrained check takes a full false path between the clocks as
+an unbounded crossing. Because the bound ignores the capture clock's insertion but the input delay
+keeps the reference register's, the bound rather than the own clock's check gives the least setup
+slack at the SE pins (17.0 ps less at the core flops and 297.1 ps less at the APB flops on the
+release 1.1 database, run m2).
 
 ``scan_en`` reaches 12,378 flop and 8 gate SE pins. The placement stage (``flow/resize.tcl``) gives it a
 tree ahead of ``repair_design``: one leaf buffer (BUFx12f) for each occupied tile of a 16 x 12 grid
@@ -842,6 +847,10 @@ constraints refer the port budgets.
 The shift models read the shift constraints as they stand. ``scan_en`` is free there, so every
 register is clocked, and ``scan_en`` gets setup and hold arcs against each clock. Each input arc
 counts from the input delay of the path's own launching clock, since ``scan_en`` has one for each.
+Against each clock ``scan_en`` is timed both from that clock's delay and, under the bound, from the
+other clock's, but Liberty carries one setup arc for each clock. The model keeps the clocked arc and
+widens it by the amount by which the bound leaves less slack, so that a reader who applies the same
+delays and bounds sees the block's worst slack at the pin.
 
 The hand-off check reads the two models of a mode and corner around one instance, with the
 specification's clocks and margins at its pins, the BUFx2 on every input and 4 fF on every output,

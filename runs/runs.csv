@@ -32,3 +32,5 @@ s4,sign-off,1.4,0.0,3.4,0,0,84212,12022.3,40894.3,r7_closure_run.rst
 rel1,release run (make signoff RELEASE=1),1.4,0.0,3.4,0,0,84212,12022.3,40894.3,rel1_release_run.rst
 m1,hand-off views and check (make views; make handoff-check),1.4,0.0,3.4,0,0,84212,12022.3,40894.3,m1_timing_models.rst
 rel2,release run (make signoff RELEASE=1 over the build of rel1),1.4,0.0,3.4,0,0,84212,12022.3,40894.3,rel2_release_run.rst
+m2,shift timing counted on the final database of r7 (scripts/timing_coverage.tcl),-470.35,-559.98,-17.39,0,0,84212,12022.3,40894.3,r8_shift_timing.rst
+r8,final database (make views; flow only; sign-off not run),11.1,0.0,2.0,0,0,,,40894.3,r8_shift_timing.rst

@@ -15,16 +15,19 @@ rel2 reused unchanged, with fill and decap left out (drawn by `flow/picture.tcl`
 logic in blue and buffers in green in the band below them, the streams' pins on the south edge and
 APB, clocks, resets and scan on the west edge.
 
-**Status: release 1.1, signed off.** Release 1.1 changes only the hand-off views and their check:
-its Liberty models carry the block's own timing, on-chip variation included, in the functional and
-the scan-shift mode at SS and FF, and the hand-off check holds every port of them to the block. The
-release run rel2, one `make signoff RELEASE=1` in a clean checkout of commit `aa63703` over the
-build folder of the release run rel1, rebuilt the views and ran the project's checks, the hand-off
-check and `signoff run signoff/irb.toml --release`, which ended at SIGNOFF PASS with
-`signoff/pending` empty. Every stage database up to the final one is that of run rel1, which built
-the block from synthesis in one command and repeated run r7 byte for byte (see the sections
-Release 1.1 and Release 1.0 below). Release 1.1 is commit `c43a877`, run from `aa63703`; release 1.0 is commit `fdd1109`, run from
-`7cdcacd`. The repository carries no release tags.
+**Status: release 1.1, signed off; the scan-shift rework of main is built but not signed off.**
+Release 1.1 (commit `c43a877`, release run rel2) is the signed-off release, and every figure below is
+its. Main has since changed the scan-shift mode: `scan_en` is free in shift and timed against both
+clocks, placement builds a `scan_en` tree, and the flow times shift after the clock tree, after
+routing, ahead of the routed ECO and on the final database (the plan, section Scan shift timing;
+`runs/r8_shift_timing.rst`). Run r8 built that database and its views (committed in `views/`): the
+flow's own timing closes at SS setup +11.1 ps and FF hold +2.0 ps in both modes, with `scan_en` at
++1,232.0 ps setup (SS) and +69.3 ps hold (FF). Sign-off has not run on it, `runs/signoff.csv` is still
+run s4's, the project's checks were not run on it, and the hand-off check fails one item on it
+(`scan_en`'s shift model at SS, 185.75 ps pessimistic), so release 1.2 is not made. The layout
+picture of run r8 is `runs/r8_final_cells.png`. Release 1.1 is commit `c43a877`, run from
+`aa63703`; release 1.0 is commit `fdd1109`, run from `7cdcacd`. The repository carries no release
+tags.
 
 **RTL freeze.** The RTL is frozen at commit `ebf171e`. Later RTL changes need a reason from a
 report, a review or a failing test. The outline was sized at RTL freeze at 54% utilization from the
@@ -96,6 +99,14 @@ release 1.1, ending SIGNOFF PASS with the release bars.
 
 Open:
 
+- Run r8 (main's flow since the scan-shift rework) is not signed off: sign-off, the project's checks
+  and `make handoff-faults` were not run on it, and the hand-off check fails on `scan_en`'s shift
+  model at SS (185.75 ps below the block), whose arc widening in `flow/timing_model.tcl` does not
+  yet hold where the bound binds at the APB flops. Release 1.2 needs these and a release run.
+- On release 1.1's database, freed `scan_en` missed the shift budget by 470.35 ps (SS setup) and
+  17.39 ps (FF hold); release 1.1's shift constraints held it at 1, so neither sign-off nor the
+  models timed it (run m2). Sign-off's own shift sessions clocked every flop; the flow's, the
+  models' and the hand-off check's sessions clocked 478 of 12,378.
 - Slack is thin at the corners that bind: SS setup +1.4 ps and FF hold +3.4 ps (runs s4 and
   rel1). Both are within sign-off's bars, but flat timing at the NPU can read hold inside a block a few ps worse
   than the block alone, so the NPU's flat timing must confirm FF hold at the block's scan and
@@ -105,14 +116,17 @@ Open:
   not tried. Their setup and hold arcs are scalars measured with the specification's BUFx2 edge at
   each pin, and their output tables are exact at 4 fF and follow `write_timing_model`'s slope at
   other loads (the Bonette-IRB integration notes, section What was checked).
-- In shift, OpenSTA passes no clock edge through an integrated clock gate whose SE pin the
-  constraints hold at 1, so with the shift constraints as written it leaves the registers behind
-  the eight gates unclocked (88 more ports without a timed path). The models and the hand-off
-  check's own timing of the block hold `scan_en` at the scan flops instead (the plan, section
-  Timing models); sign-off times those registers in its own way. `scan_en` is untimed in both
-  modes.
+- The flow times the shift mode in sessions of its own after the clock tree, after routing, ahead
+  of the routed ECO and on the final database, but the repair after global routing, which runs in
+  the same session as detailed routing, times the functional mode alone (the plan, section Scan
+  shift timing).
+- `scan_en` is timed against each clock, and its pairing with the other clock's registers is
+  bounded to one shift period. Liberty carries one setup arc for each clock, so the shift models
+  carry `scan_en`'s clocked arc widened to the bound's slack: exact for a reader who applies the
+  block's delays and bounds, pessimistic for one who does not bound the pairing.
 - `make handoff-faults` takes the models of release 1.0 from the repository's history (commit
-  `fdd1109`), so it cannot run in a checkout without history.
+  `fdd1109`), and `make coverage-faults` the shift constraints of release 1.1 (commit `aa63703`),
+  so neither can run in a checkout without history.
 - The port budgets count from a reference register's arrival (`at_mean_arrival`), and OpenSTA takes
   that arrival on the data path's side: late for a `-max` delay and early for a `-min` delay. At
   the inputs that is the pessimistic side of the launch, but at the outputs it puts the NPU's
@@ -243,7 +257,8 @@ check. It takes about 12 minutes.
 | `make cts`, `make route` | Clock tree, then routing and fill, into `build/flow/back/` |
 | `make eco`, `make trim` | The ECO on the routed database, then the flavour trim that writes `build/irb/final/` |
 | `make gds`, `make views` | GDS and the hand-off views (LEF, late and early Liberty models of both modes at SS and FF with their clock reports, netlist, SPEF, SDC) |
-| `make fourstate`, `make scan-shift`, `make back-checks` | The project's own checks |
+| `make fourstate`, `make scan-shift`, `make back-checks` | The project's own checks; `back-checks` includes `make check-coverage`, which counts what each mode's constraints time on the final database |
+| `make coverage-faults` | The coverage check on the shift constraints of release 1.1, which must fail it |
 | `make handoff-check` | The hand-off check of the views, the timing models held to the block port by port |
 | `make handoff-faults` | The hand-off check on five faulty sets of views, each of which must fail it |
 | `make ci` | Everything that CI runs |
