@@ -848,9 +848,16 @@ The shift models read the shift constraints as they stand. ``scan_en`` is free t
 register is clocked, and ``scan_en`` gets setup and hold arcs against each clock. Each input arc
 counts from the input delay of the path's own launching clock, since ``scan_en`` has one for each.
 Against each clock ``scan_en`` is timed both from that clock's delay and, under the bound, from the
-other clock's, but Liberty carries one setup arc for each clock. The model keeps the clocked arc and
-widens it by the amount by which the bound leaves less slack, so that a reader who applies the same
-delays and bounds sees the block's worst slack at the pin.
+other clock's, but Liberty carries one setup arc for each clock. The views keep both kinds, each
+with its worst arc and worst slack over the path ends. Referred to the pin, a kind's arc A times to
+the block's slack S of that kind, and a reader who applies the same delays and bounds with one arc
+X instead sees S + A - X for each kind. The model takes X = min(S + A) - min(S) over the two kinds,
+so the reader's worst slack at the pin is the block's worst. The kind that gives the least S + A
+binds in the reader's session; it need not be the one with the least S, because the bounded kind
+counts no capture insertion while the clocked kind does. An earlier version widened the clocked arc
+by the whole difference in slack, which fits only where the clocked kind also binds in the reader;
+on run r8 at SS the bound binds at the APB flops, and that version came out 185.75 ps below the
+block.
 
 The hand-off check reads the two models of a mode and corner around one instance, with the
 specification's clocks and margins at its pins, the BUFx2 on every input and 4 fF on every output,

@@ -68,20 +68,36 @@ foreach port [all_inputs] {
 # Refer the block's arcs to the pins. Setup takes off the late driver delay and adds the early clock
 # arrival at the pin (not on a path that ignores clock latency); hold adds the early driver delay and takes
 # off the late clock arrival; outputs and clock insertions take off the clock's arrival at the pin.
+# A pin timed against one clock both ways (scan_en in shift: clocked from that clock's own delay, and under
+# the bound on the other clock's delay) gets one arc for both. With arc X, a reader's slack of each kind is
+# the block's slack S plus (that kind's own referred arc A) minus X, so X = min(S + A over the kinds) minus
+# min(S over the kinds) makes the reader's worst slack the block's worst (the plan, section Timing models).
 set inputs {}
 dict for {name clocks} [dict get $raw inputs] {
   dict for {clock checks} $clocks {
     dict for {check edges} $checks {
       dict for {rf kinds} $edges {
-        set value ""
+        set referred {}
         dict for {kind raw_value} $kinds {
           if {$check eq "setup"} {
-            set adjusted [expr {$raw_value - [dict get $drive $name $rf max] + ($kind eq "clocked" ? [dict get $drive $clock rise min] : 0.0)}]
-            if {$value eq "" || $adjusted > $value} { set value $adjusted }
+            dict set referred $kind [expr {$raw_value - [dict get $drive $name $rf max] + ($kind eq "clocked" ? [dict get $drive $clock rise min] : 0.0)}]
           } else {
-            set adjusted [expr {$raw_value + [dict get $drive $name $rf min] - ($kind eq "clocked" ? [dict get $drive $clock rise max] : 0.0)}]
-            if {$value eq "" || $adjusted > $value} { set value $adjusted }
+            dict set referred $kind [expr {$raw_value + [dict get $drive $name $rf min] - ($kind eq "clocked" ? [dict get $drive $clock rise max] : 0.0)}]
           }
+        }
+        if {[dict size $referred] == 1} {
+          set value [lindex [dict values $referred] 0]
+        } else {
+          set sums {}
+          set worst {}
+          dict for {kind arc} $referred {
+            set slack [dict get $raw input_slacks $name $clock $check $rf $kind]
+            lappend sums [expr {$slack + $arc}]
+            lappend worst $slack
+          }
+          set value [expr {[tcl::mathfunc::min {*}$sums] - [tcl::mathfunc::min {*}$worst]}]
+          puts [format "models: %s %s %s %s: one arc %.2f ps for %s" $name $clock $check $rf $value \
+            [join [lmap {kind arc} $referred {format "%s %.2f ps at slack %.2f" $kind $arc [dict get $raw input_slacks $name $clock $check $rf $kind]}] ", "]]
         }
         dict set inputs $name $clock $check $rf $value
       }

@@ -115,8 +115,8 @@ proc ::irb_model::clock_pin_arrivals {} {
   return $found
 }
 
-# Input arcs: {port {clock {setup|hold {rise|fall {clocked|ignore_latency ps}}}}}, the worst over the port's
-# path ends of each kind, from the input delay
+# Input arcs and slacks: two dicts {port {clock {setup|hold {rise|fall {clocked|ignore_latency ps}}}}}, the worst
+# arc and the worst slack over the port's path ends of each kind, the arcs from the input delay
 proc ::irb_model::input_arcs {clock_pins} {
   set arcs {}
   set slacks {}
@@ -165,23 +165,9 @@ proc ::irb_model::input_arcs {clock_pins} {
   }
 
   # A port timed against one clock both ways (scan_en in shift: from that clock's own delay, and under the
-  # bound on the other clock's delay) gets one arc, the clocked one. Where the bound leaves less slack, the
-  # clocked arc grows by the difference, so that the port's worst slack stays the block's.
-  dict for {name clocks} $arcs {
-    dict for {clock checks} $clocks {
-      dict for {check edges} $checks {
-        dict for {rf kinds} $edges {
-          if {![dict exists $kinds clocked] || ![dict exists $kinds ignore_latency]} continue
-          set short [expr {[dict get $slacks $name $clock $check $rf clocked] - [dict get $slacks $name $clock $check $rf ignore_latency]}]
-          if {$short > 0} {
-            dict set arcs $name $clock $check $rf clocked [expr {[dict get $kinds clocked] + $short}]
-          }
-          dict unset arcs $name $clock $check $rf ignore_latency
-        }
-      }
-    }
-  }
-  return $arcs
+  # bound on the other clock's delay) keeps both kinds with their worst slacks; flow/models.tcl gives the
+  # model one arc for both, chosen so that the port's worst slack stays the block's.
+  return [list $arcs $slacks]
 }
 
 # Output arcs: {port {clock {late|early {rise|fall ps}}}}, the arrival at the pin from the launching clock's edge

@@ -174,7 +174,7 @@ if {![regexp {default_max_transition : ([0-9.]+);} [exec zcat [lindex $kit_lib 0
 
 # Read every arc off the block's own derated paths (flow/timing_model.tcl; derivation in the plan)
 set clock_pins [::irb_model::clock_pin_arrivals]
-set inputs [::irb_model::input_arcs $clock_pins]
+lassign [::irb_model::input_arcs $clock_pins] inputs input_slacks
 set outputs [::irb_model::output_arcs $clock_pins]
 set sinks [::irb_model::sink_insertions $clock_pins]
 puts "views: $view arcs derived from the block at [dict size $inputs] inputs and [dict size $outputs] outputs"
@@ -195,7 +195,7 @@ foreach clock {core_clk apb_pclk} {
   if {[llength $chosen] != 1} { error "views: the constraints chose [llength $chosen] reference registers for $clock" }
   dict set references $clock [string range [lindex $chosen 0] [string length "$clock,"] end]
 }
-set raw [dict create mode $mode corner $corner origin $origin inputs $inputs outputs $outputs sinks $sinks \
+set raw [dict create mode $mode corner $corner origin $origin inputs $inputs input_slacks $input_slacks outputs $outputs sinks $sinks \
   load_ff $load_ff derate_early $derate(early) derate_late $derate(late) max_slew $max_slew \
   stream $stream_pins macros $macro_pins references $references]
 ::irb_model::write_text $out_dir/views_${view}_arcs.tcl "# Arcs of the block at $label, $mode_name, from the clock's edge and the input delay, written by $origin\n[list set raw $raw]\n"
