@@ -123,15 +123,17 @@ set se_summary {}
 foreach side {max min} {
   set ends [find_timing_paths -from [get_ports scan_en] -to $se_pins -path_delay $side \
     -group_path_count [expr {$se_count + 10}] -endpoint_path_count 1 -unique_paths_to_endpoint]
-  set timed 0
+  # A pin timed against both clocks (shift: its own clock's delay, and the bound from the other's) counts once
+  set timed_pins {}
   set worst ""
   set worst_pin ""
   foreach path_end $ends {
     if {[$path_end is_unconstrained]} continue
-    incr timed
+    dict set timed_pins [get_full_name [$path_end pin]] 1
     set slack [$path_end slack]
     if {$worst eq "" || $slack < $worst} { set worst $slack; set worst_pin [get_full_name [$path_end pin]] }
   }
+  set timed [dict size $timed_pins]
   dict set se_summary $side [list $timed [expr {$worst eq "" ? "-" : [ps $worst]}] $worst_pin]
 }
 lassign [dict get $se_summary max] se_setup_timed se_setup_worst se_setup_pin
