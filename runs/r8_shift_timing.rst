@@ -150,9 +150,9 @@ Before and after
 ================================  ===============================  ===============================
 Figure                            Release 1.1 (r7, rel2)           Run r8 (flow's own timing)
 ================================  ===============================  ===============================
-Flops clocked in shift (OpenSTA,  478 of 12,378                    not counted on r8 (the coverage check did not run)
-kit Liberty)
-Ports timed in shift              210 of 298                       not counted on r8
+Flops clocked in shift (OpenSTA,  478 of 12,378                    12,378 of 12,378 (run r9, the
+kit Liberty)                                                       same database rebuilt)
+Ports timed in shift              210 of 298                       299 of 299 (run r9)
 Shift setup WNS, SS               +685.1 ps (sign-off rel2)        +684.1 ps, TNS 0
 Shift hold WNS, SS                +14.1 ps (sign-off rel2)         +24.2 ps, TNS 0
 Shift setup WNS, FF               +785.3 ps (sign-off rel2)        +783.5 ps, TNS 0
@@ -190,3 +190,7 @@ What was not run
   its header (regenerated).
 - ``make handoff-faults`` did not run.
 
+
+Run r9 (``runs/r9_rebuild_run.rst``) rebuilt the same database on a new machine and ran what is
+listed above: the project's checks, ``make coverage-faults``, ``make handoff-faults`` and sign-off
+(run s5, which fails on 38 ``scan_en`` pins over the slew limit at SS), with the models' fix.

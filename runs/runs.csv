@@ -34,3 +34,5 @@ m1,hand-off views and check (make views; make handoff-check),1.4,0.0,3.4,0,0,842
 rel2,release run (make signoff RELEASE=1 over the build of rel1),1.4,0.0,3.4,0,0,84212,12022.3,40894.3,rel2_release_run.rst
 m2,shift timing counted on the final database of r7 (scripts/timing_coverage.tcl),-470.35,-559.98,-17.39,0,0,84212,12022.3,40894.3,r8_shift_timing.rst
 r8,final database (make views; flow only; sign-off not run),11.1,0.0,2.0,0,0,,,40894.3,r8_shift_timing.rst
+r9,final database (make gds from synthesis; run r8's flow rebuilt on a new machine),11.1,0.0,2.0,0,0,84078,11984.8,40894.3,r9_rebuild_run.rst
+s5,sign-off of r9's final database (signoff run -j 12; SIGNOFF FAIL on electrical: 38 scan_en pins over slew at SS),11.1,0.0,2.0,0,0,84078,11984.8,40894.3,r9_rebuild_run.rst

@@ -15,19 +15,23 @@ rel2 reused unchanged, with fill and decap left out (drawn by `flow/picture.tcl`
 logic in blue and buffers in green in the band below them, the streams' pins on the south edge and
 APB, clocks, resets and scan on the west edge.
 
-**Status: release 1.1, signed off; the scan-shift rework of main is built but not signed off.**
+**Status: release 1.1, signed off; the scan-shift rework of main is built but fails sign-off.**
 Release 1.1 (commit `c43a877`, release run rel2) is the signed-off release, and every figure below is
 its. Main has since changed the scan-shift mode: `scan_en` is free in shift and timed against both
 clocks, placement builds a `scan_en` tree, and the flow times shift after the clock tree, after
 routing, ahead of the routed ECO and on the final database (the plan, section Scan shift timing;
-`runs/r8_shift_timing.rst`). Run r8 built that database and its views (committed in `views/`): the
-flow's own timing closes at SS setup +11.1 ps and FF hold +2.0 ps in both modes, with `scan_en` at
-+1,232.0 ps setup (SS) and +69.3 ps hold (FF). Sign-off has not run on it, `runs/signoff.csv` is still
-run s4's, the project's checks were not run on it, and the hand-off check fails one item on it
-(`scan_en`'s shift model at SS, 185.75 ps pessimistic), so release 1.2 is not made. The layout
-picture of run r8 is `runs/r8_final_cells.png`. Release 1.1 is commit `c43a877`, run from
-`aa63703`; release 1.0 is commit `fdd1109`, run from `7cdcacd`. The repository carries no release
-tags.
+`runs/r8_shift_timing.rst`). Run r9 rebuilt that database from synthesis (the same as run r8's) and
+its views (committed in `views/`), and sign-off run s5 read it (`runs/r9_rebuild_run.rst`). With
+the shift constraints of main, sign-off and OpenSTA clock all 12,378 registers, the 8 macros and the
+8 clock gates in shift and time all 299 ports with a path, `scan_en` included, to all 12,386 SE
+pins. Run s5 passes slack in both modes (setup +11.1 ps at SS, hold +2.0 ps at FF, shift hold
++2.0 ps at FF, `scan_en` +1,245.4 ps setup at SS and +61.2 ps hold at FF), the hand-off check passes
+with every port bit of both modes within 0.01 ps, and the project's checks pass; but run s5 ends
+SIGNOFF FAIL on `electrical`: 38 `scan_en` pins on the tree's leaves are over the 320 ps slew limit
+at SS (worst 340.9 ps). Release 1.2 is not made, and `runs/signoff.csv` is still run s4's. The
+layout picture of runs r8 and r9 is `runs/r8_final_cells.png`. Release 1.1 is commit `c43a877`, run
+from `aa63703`; release 1.0 is commit `fdd1109`, run from `7cdcacd`. The repository carries no
+release tags.
 
 **RTL freeze.** The RTL is frozen at commit `ebf171e`. Later RTL changes need a reason from a
 report, a review or a failing test. The outline was sized at RTL freeze at 54% utilization from the
@@ -99,10 +103,12 @@ release 1.1, ending SIGNOFF PASS with the release bars.
 
 Open:
 
-- Run r8 (main's flow since the scan-shift rework) is not signed off: sign-off, the project's checks
-  and `make handoff-faults` were not run on it, and the hand-off check fails on `scan_en`'s shift
-  model at SS (185.75 ps below the block), whose arc widening in `flow/timing_model.tcl` does not
-  yet hold where the bound binds at the APB flops. Release 1.2 needs these and a release run.
+- Main's database (runs r8 and r9) fails sign-off on slew: 38 `scan_en` pins on leaves of the tree
+  that placement builds read up to 340.9 ps at SS against 320 ps (run s5). The routed ECO's one
+  buffer halfway along a slow leaf was not enough, and no stage of the flow checks data-pin slew
+  after the ECO. The fix (smaller `scan_en` leaves at placement and a slew check on the final
+  database) restarts the flow from placement; release 1.2 needs it, sign-off with `--record`, and
+  a release run.
 - On release 1.1's database, freed `scan_en` missed the shift budget by 470.35 ps (SS setup) and
   17.39 ps (FF hold); release 1.1's shift constraints held it at 1, so neither sign-off nor the
   models timed it (run m2). Sign-off's own shift sessions clocked every flop; the flow's, the
@@ -122,8 +128,10 @@ Open:
   shift timing).
 - `scan_en` is timed against each clock, and its pairing with the other clock's registers is
   bounded to one shift period. Liberty carries one setup arc for each clock, so the shift models
-  carry `scan_en`'s clocked arc widened to the bound's slack: exact for a reader who applies the
-  block's delays and bounds, pessimistic for one who does not bound the pairing.
+  give `scan_en` one arc per clock, chosen so that the worse of the clocked and the bounded check
+  gives the block's worst slack: exact for a reader who applies the block's delays and bounds, and
+  up to 70.1 ps (SS) and 49.3 ps (FF) pessimistic at `apb_pclk` for one who leaves the bounds out
+  (run r9's models).
 - `make handoff-faults` takes the models of release 1.0 from the repository's history (commit
   `fdd1109`), and `make coverage-faults` the shift constraints of release 1.1 (commit `aa63703`),
   so neither can run in a checkout without history.
