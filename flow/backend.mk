@@ -9,7 +9,7 @@ BACK_ENV = FLOW_OUT=$(BACK_OUT) THREADS=$(THREADS) PLACED_ODB=$(PLACED_ODB) FINA
 BACK_COMMON = flow/settings.tcl flow/common.tcl flow/corners.tcl constraints/func.sdc constraints/shift.sdc flow/shift.tcl
 OPENROAD_RUN = $(OPENROAD) -no_init -exit -threads $(THREADS)
 
-.PHONY: cts route eco trim detail-route gds views check-insertion check-utilization check-slvt check-coverage coverage-faults back-checks FORCE
+.PHONY: cts route eco trim detail-route gds views check-insertion check-utilization check-slvt check-coverage coverage-faults check-electrical electrical-faults back-checks FORCE
 FORCE:
 
 cts: $(BACK_OUT)/7_cts.odb
@@ -18,7 +18,7 @@ eco: $(BACK_OUT)/11_eco.odb
 trim: $(FINAL_DIR)/irb_top.odb
 gds: $(FINAL_DIR)/irb_top.gds
 views: $(BACK_OUT)/models.done $(VIEWS_DIR)/irb_top.gds
-back-checks: check-insertion check-utilization check-slvt check-coverage
+back-checks: check-insertion check-utilization check-slvt check-coverage check-electrical
 
 # Each stage waits on a stamp that holds the checksums of its inputs. The stamp is rewritten only when
 # they change, so a file that is touched or rebuilt with the same content starts nothing.
@@ -43,14 +43,14 @@ $(BACK_OUT)/10_route.odb: $(BACK_OUT)/route.sha
 $(BACK_OUT)/10_route.spef: $(BACK_OUT)/10_route.odb
 
 # Shift repair, then clock slew, stream clock delay, port buffers, slew and hold repair on extracted parasitics
-$(eval $(call content_stamp,eco,$(BACK_OUT)/10_route.odb $(BACK_OUT)/10_route.spef flow/eco.tcl flow/eco_shift.tcl flow/stream.tcl flow/extract.tcl $(BACK_COMMON)))
+$(eval $(call content_stamp,eco,$(BACK_OUT)/10_route.odb $(BACK_OUT)/10_route.spef flow/eco.tcl flow/eco_shift.tcl flow/stream.tcl flow/extract.tcl flow/electrical.tcl $(BACK_COMMON)))
 $(BACK_OUT)/11_eco.odb: $(BACK_OUT)/eco.sha
 	$(BACK_ENV) $(OPENROAD_RUN) -log $(BACK_OUT)/shift_eco.log flow/eco_shift.tcl
 	$(BACK_ENV) $(OPENROAD_RUN) -log $(BACK_OUT)/eco.log flow/eco.tcl
 $(BACK_OUT)/11_eco.spef: $(BACK_OUT)/11_eco.odb
 
 # Stream clock trim by flavour, and the final database
-$(eval $(call content_stamp,trim,$(BACK_OUT)/11_eco.odb $(BACK_OUT)/11_eco.spef flow/trim.tcl flow/stream.tcl flow/flavour.tcl flow/extract.tcl flow/shift_stage.tcl $(BACK_COMMON)))
+$(eval $(call content_stamp,trim,$(BACK_OUT)/11_eco.odb $(BACK_OUT)/11_eco.spef flow/trim.tcl flow/stream.tcl flow/flavour.tcl flow/extract.tcl flow/electrical.tcl flow/shift_stage.tcl $(BACK_COMMON)))
 $(FINAL_DIR)/irb_top.odb: $(BACK_OUT)/trim.sha
 	$(BACK_ENV) $(OPENROAD_RUN) -log $(BACK_OUT)/trim.log flow/trim.tcl
 	SHIFT_STAGE=final $(BACK_ENV) $(OPENROAD_RUN) -log $(BACK_OUT)/shift_final.log flow/shift_stage.tcl || { rm -f $@; exit 1; }
@@ -98,6 +98,21 @@ check-utilization: $(FINAL_DIR)/irb_top.odb
 	UTILIZATION_ODB=$< $(OPENROAD) -no_init -exit -log $(BACK_OUT)/check_utilization.log scripts/utilization.tcl
 check-slvt: $(FINAL_DIR)/irb_top.odb
 	SLVT_ODB=$< $(OPENROAD) -no_init -exit -log $(BACK_OUT)/check_slvt.log scripts/slvt_share.tcl
+
+# Slew and capacitance of every pin at SS on the final extraction, against the flow's slew guard; and the same
+# check with every scan_en leaf buffer swapped to BUFx2, which it must fail
+ELECTRICAL_ENV = ELECTRICAL_ODB=$(FINAL_DIR)/irb_top.odb ELECTRICAL_SPEF=$(BACK_OUT)/final.spef
+check-electrical: $(FINAL_DIR)/irb_top.odb $(BACK_OUT)/final.spef
+	$(ELECTRICAL_ENV) ELECTRICAL_OUT=$(BACK_OUT)/electrical $(OPENROAD) -no_init -exit -threads 4 \
+	  -log $(BACK_OUT)/check_electrical.log scripts/electrical_check.tcl > /dev/null; status=$$?; \
+	grep -h "^check:\|^PASS\|^FAIL" $(BACK_OUT)/check_electrical.log | head -30; exit $$status
+electrical-faults: $(FINAL_DIR)/irb_top.odb $(BACK_OUT)/final.spef
+	if $(ELECTRICAL_ENV) ELECTRICAL_OUT=$(BACK_OUT)/electrical_faults ELECTRICAL_FAULT=1 $(OPENROAD) -no_init -exit -threads 4 \
+	    -log $(BACK_OUT)/electrical_faults.log scripts/electrical_check.tcl > /dev/null; then \
+	  echo "electrical-faults: the check passed with every scan_en leaf buffer swapped to BUFx2"; exit 1; \
+	fi
+	grep -h "^electrical:\|^check: [0-9]\|^FAIL" $(BACK_OUT)/electrical_faults.log
+	@echo "electrical-faults: the check failed the planted fault"
 
 # The coverage check on the shift constraints of release 1.1 (commit aa63703), which held scan_en at 1:
 # it must fail

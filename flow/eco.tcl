@@ -3,6 +3,7 @@ source flow/common.tcl
 source flow/corners.tcl
 source flow/extract.tcl
 source flow/stream.tcl
+source flow/electrical.tcl
 set corners {ss ff}
 set ::clock_tree_built 1
 open_corners $out_dir/10_route_shift.odb $corners
@@ -55,25 +56,16 @@ proc centroid {pins} {
   return [list $x $y]
 }
 
-# Repeat a long branch whose far pins come near the slew limit with a buffer halfway along it, judged on the
-# routed parasitics ahead of the other changes.
-set repeater BUFx12_ASAP7_75t_L
-set far_slew_ps 300.0
-set groups {}
-foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
-  if {[get_property $pin slew_max] <= $far_slew_ps} continue
-  set driver [lindex [get_pins -quiet -of_objects [$pin net] -filter "direction == output"] 0]
-  if {$driver eq {}} continue
-  dict lappend groups [get_full_name [$pin net]] $pin
-}
-dict for {net pins} $groups {
-  set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction == output"] 0]
-  lassign [centroid [list $driver]] driver_x driver_y
-  lassign [centroid $pins] load_x load_y
-  set middle [list [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]]
-  insert_buffer -net $net -load_pins $pins -buffer_cell $repeater -location $middle -buffer_name slew_eco
-  puts [format "eco: %s, %d pins over %.0f ps, one buffer halfway" $net [llength $pins] $far_slew_ps]
-}
+# Repair slew and capacitance on the routed parasitics, ahead of the other changes, to the guard under the kit's
+# limit. scan_en is freed for this step: under the functional constraints' case analysis repair_design passes
+# over its nets, and one buffer halfway along each slow scan_en leaf (runs r8, r9) left 38 of their loads over
+# the limit at sign-off (run s5).
+scan_enable_slew eco_start [get_pins -hierarchical */SE]
+report_electrical eco_start
+set_max_transition [expr {$max_slew_ps - $slew_guard_ps}] [current_design]
+unset_case_analysis [get_ports scan_en]
+repair_design -verbose
+set_case_analysis 0 [get_ports scan_en]
 
 # Drive register clock pins with a slow edge from a buffer beside them. Sign-off allows 60 ps at TT; SS is held
 # to 55 ps here, since the slow edges come from long wires, which are alike at every corner.
@@ -114,8 +106,10 @@ dict for {net pins} $groups {
     [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
-# Repair slew and capacitance, then setup and hold at both corners
+# Repair slew and capacitance of what the steps above changed, scan_en free, then setup and hold at both corners
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -max_passes 500
 set hold_margin_ps 10
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 5
@@ -272,3 +266,5 @@ foreach corner $corners {
 }
 report_corners eco $corners
 stream_summary eco $stream_pins
+scan_enable_slew eco [get_pins -hierarchical */SE]
+report_electrical eco

@@ -53,7 +53,7 @@ $(eval $(call flow_stamp,place_global,$(FLOW_OUT)/3_pdn.odb flow/place_global.tc
 $(FLOW_OUT)/4_place_global.odb: $(FLOW_OUT)/place_global.sha
 	$(FLOW_ENV) $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(FLOW_OUT)/place_global.log flow/place_global.tcl
 
-$(eval $(call flow_stamp,resize,$(FLOW_OUT)/4_place_global.odb flow/resize.tcl $(FLOW_COMMON)))
+$(eval $(call flow_stamp,resize,$(FLOW_OUT)/4_place_global.odb flow/resize.tcl flow/electrical.tcl $(FLOW_COMMON)))
 $(FLOW_OUT)/5_resize.odb: $(FLOW_OUT)/resize.sha
 	$(FLOW_ENV) $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(FLOW_OUT)/resize.log flow/resize.tcl
 

@@ -4,6 +4,7 @@ source flow/corners.tcl
 source flow/extract.tcl
 source flow/stream.tcl
 source flow/flavour.tcl
+source flow/electrical.tcl
 set corners {ss ff}
 set ::clock_tree_built 1
 set final_dir [expr {[info exists ::env(FINAL_DIR)] ? $::env(FINAL_DIR) : "build/irb/final"}]
@@ -52,3 +53,7 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_design_area
+
+# Slew and capacitance on the final extraction, after the reports above, since this sets the slew guard
+scan_enable_slew final [get_pins -hierarchical */SE]
+report_electrical final
