@@ -518,11 +518,49 @@ slack at the SE pins (17.0 ps less at the core flops and 297.1 ps less at the AP
 release 1.1 database, run m2).
 
 ``scan_en`` reaches 12,378 flop and 8 gate SE pins. The placement stage (``flow/resize.tcl``) gives it a
-tree ahead of ``repair_design``: one leaf buffer (BUFx12f) for each occupied tile of a 16 x 12 grid
-over the core and one branch buffer for each tile of a 4 x 3 grid, each at the centre of its loads.
-Left to ``repair_design``, the net became a chain of 30 repeaters across the block, which reached
+tree ahead of ``repair_design``: leaf, branch and trunk buffers (BUFx12f), each at the centre of its
+loads. Left to ``repair_design``, the net became a chain of 30 repeaters across the block, which reached
 its last flop 2.34 ns after the port at SS once routed and missed the shift budget by 470 ps, while the
 flops next to the port buffer missed hold by 17.4 ps at FF (run m2).
+
+The leaves were first cut from a fixed 16 x 12 grid over the core (runs r8 and r9): 142 leaves, 87
+loads each on average and more where registers crowd, each net spanning a whole tile. Once routed, 38
+loads of those leaves were over the kit's 320 ps limit at SS in sign-off (340.9 ps at worst, run s5),
+after the routed ECO had put one buffer halfway along each of 12 leaves whose far pins it read over
+300 ps. The leaves are now cut by recursive bisection across the longer side of the loads' box until
+each has at most 40 loads and a box half-perimeter of at most 24 um; branches take at most 16 leaves
+within 60 um, and trunks 6 branches within 120 um. The bounds come from the kit's SS Liberty and the
+platform's wire estimate:
+
+- An SE pin is 1.02 fF (SDFHx1 to x3; 1.13 fF on SDFHx4, 0.40 fF on the clock gate), so 40 loads are
+  41 fF of pins.
+- BUFx12f gives about 1.3 ps of output transition per fF at SS: 123 ps at 92 fF and 241 ps at 184 fF
+  with an 80 ps input edge.
+- The platform estimates signal wire at 0.173 fF and 32 ohm per um. A leaf within a 24 um
+  half-perimeter carries a few tens of um of wire, some 10 fF, so a leaf's load stays near 50 fF and
+  its edge near 70 ps at the driver, a quarter of the limit, with its far pins at most 24 um from the
+  centre. A grid leaf of 87 loads in a 15 x 14 um tile was some 110 fF and 150 ps at the driver
+  before routing, and more where registers crowd.
+- The span bound, not the load bound, splits the leaves at the edges of register groups, so some
+  leaves drive only a few loads; the bound on loads sets the count elsewhere.
+
+Run r10 built the tree with these bounds: 373 leaves (1 to 40 loads, 33.2 on average, box
+half-perimeter up to 24.0 um), 45 branches and 9 trunks, 427 buffers against 154 of the grid tree. The
+worst ``scan_en`` load slew at SS was 80.3 ps on the placement estimate, and 134.4 ps on the routed
+extraction, before and after the ECO and on the final database, at the SE pin of the clock gate
+``u_project.u_gate.u_icg``.
+
+The flow's extraction (``flow/extract.tcl``) and sign-off's give the same slew: on the final database
+of run r10, read with the functional constraints at SS (``scripts/slew_at_pins.tcl``), the two
+extractions give the same figure at all 12,386 ``scan_en`` loads, to 0.01 ps, and at the worst pin of
+the block (281.7 ps). The flow's reading of the 38 pins of run s5 after run r9's ECO was not recorded,
+and run r9's database was lost with its machine, so that reading cannot be set beside sign-off's now.
+What run r9 lacked was a reading after the change: the ECO judged its halfway buffers before routing
+them, on nets that had no parasitics yet, and no later stage looked at data-pin slew. The guard of
+24 ps is therefore not an extraction margin but room for what the ECO changes after ``repair_design``
+has judged (its hold buffers, resized cells and rerouted nets), which is read only on the ECO's own
+extraction: in run r10 the worst pin fell from 308.6 ps before the ECO (23 pins over the guard) to
+281.7 ps after it.
 
 Each OpenROAD session holds one mode's port delays, so the flow times shift in sessions of its own
 (``flow/shift_stage.tcl``, ``flow/eco_shift.tcl``):
@@ -542,6 +580,15 @@ The repair after global routing times the functional mode alone, since global an
 run in one session. ``scripts/timing_coverage.tcl`` (``make check-coverage``) counts, for each mode
 and corner on the final database, the registers, macros and clock gates that the clock reaches, the
 ports with a timed path and the SE pins timed from ``scan_en``, and fails on any that are left out.
+
+Slew after routing. The routed ECO (``flow/eco.tcl``) runs ``repair_design`` on the routed extraction,
+ahead of its other changes, to a guard of 296 ps (the kit's 320 ps less 24 ps, ``flow/electrical.tcl``),
+with ``scan_en`` freed from its case analysis for the step, since ``repair_design`` passes over a
+constant net; the later ``repair_design`` of the ECO frees it too. The ECO (on its own extraction)
+and the final stage print the worst slew and capacitance over every pin with their pins, the worst
+``scan_en`` load, and every pin over the guard, and ``make check-electrical`` (one of the project's
+checks) fails the final database on any pin over the guard or over its capacitance limit at SS. It
+was seen to fail with every ``scan_en`` leaf swapped to BUFx2 (``make electrical-faults``).
 
 Floorplan
 ---------
