@@ -821,7 +821,7 @@ a long wire, and a stream leaf that is late even at SLVT. Run r7 had neither.
 
 LVT is the default flavour and provides the flops. Synthesis maps in LVT alone, and the resizer
 swaps a cell to SLVT only where timing needs it. SLVT stays under 35% of cells (0.75% in the
-final design of run r7).
+final design of run r7, 0.85% in that of run r10).
 
 The flow repeats itself exactly at a fixed thread count. The release run rel1, one ``make signoff
 RELEASE=1 THREADS=8`` from a clean checkout with an empty build folder, wrote every stage database
@@ -831,7 +831,10 @@ min of it in the two detailed routes (``runs/rel1_release_run.rst``). A change t
 therefore be judged by a new run. Only runs at 8 threads were compared. The release run rel2 of
 release 1.1 ran the same command over rel1's build folder with only the views' scripts changed: it
 restarted nothing before the views, left every stage database untouched, and took 48 min
-(``runs/rel2_release_run.rst``).
+(``runs/rel2_release_run.rst``). Run r10 (release 1.2) was built in stages from synthesis on another machine of the same
+kind, which took about twice as long (``make gds`` 3 h 23 min from placement), and its placement
+repair, run twice after an edit to one of its inputs, wrote the same database both times. The release
+run rel3 ran over a copy of run r10's build folder (``runs/r10_release_1_2.rst``).
 
 IR drop
 -------

@@ -36,3 +36,6 @@ m2,shift timing counted on the final database of r7 (scripts/timing_coverage.tcl
 r8,final database (make views; flow only; sign-off not run),11.1,0.0,2.0,0,0,,,40894.3,r8_shift_timing.rst
 r9,final database (make gds from synthesis; run r8's flow rebuilt on a new machine),11.1,0.0,2.0,0,0,84078,11984.8,40894.3,r9_rebuild_run.rst
 s5,sign-off of r9's final database (signoff run -j 12; SIGNOFF FAIL on electrical: 38 scan_en pins over slew at SS),11.1,0.0,2.0,0,0,84078,11984.8,40894.3,r9_rebuild_run.rst
+r10,final database (make gds from synthesis; scan_en tree bounded to 40 loads and 24 um per leaf; routed slew repaired to 296 ps),0.2,0.0,2.1,0,0,84126,12026.5,40894.3,r10_release_1_2.rst
+s6,sign-off of r10's final database (signoff run -j 10 --record; SIGNOFF PASS; worst slew 281.7 ps; scan_en load 134.4 ps),0.2,0.0,2.1,0,0,84126,12026.5,40894.3,r10_release_1_2.rst
+rel3,release run (make signoff RELEASE=1 over a copy of r10's build folder; SIGNOFF PASS under the release bars; no stage rebuilt),0.2,0.0,2.1,0,0,84126,12026.5,40894.3,r10_release_1_2.rst

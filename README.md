@@ -7,31 +7,25 @@ lanes and a four-slot line buffer. It is hardened as one flat ASAP7 macro, `irb_
 SRAM macros, a 1.125 GHz core clock and a 200 MHz APB clock, so that an NPU can place four copies
 untouched.
 
-![Final layout of the release runs rel1 and rel2](doc/irb_layout.png)
+![Final layout of run r10, release 1.2](doc/irb_layout.png)
 
-The picture shows the cells of the final database of the release run rel1, which the release run
-rel2 reused unchanged, with fill and decap left out (drawn by `flow/picture.tcl` and
-`flow/picture.py`): the eight macros along the north edge in face-to-face pairs, flops in orange,
-logic in blue and buffers in green in the band below them, the streams' pins on the south edge and
-APB, clocks, resets and scan on the west edge.
+The picture shows the cells of the final database of run r10, which the release run rel3 reused
+unchanged, with fill and decap left out (drawn by `flow/picture.tcl` and `flow/picture.py`): the
+eight macros along the north edge in face-to-face pairs, flops in orange, logic in blue and buffers
+in green in the band below them, the streams' pins on the south edge and APB, clocks, resets and
+scan on the west edge.
 
-**Status: release 1.1, signed off; the scan-shift rework of main is built but fails sign-off.**
-Release 1.1 (commit `c43a877`, release run rel2) is the signed-off release, and every figure below is
-its. Main has since changed the scan-shift mode: `scan_en` is free in shift and timed against both
-clocks, placement builds a `scan_en` tree, and the flow times shift after the clock tree, after
-routing, ahead of the routed ECO and on the final database (the plan, section Scan shift timing;
-`runs/r8_shift_timing.rst`). Run r9 rebuilt that database from synthesis (the same as run r8's) and
-its views (committed in `views/`), and sign-off run s5 read it (`runs/r9_rebuild_run.rst`). With
-the shift constraints of main, sign-off and OpenSTA clock all 12,378 registers, the 8 macros and the
-8 clock gates in shift and time all 299 ports with a path, `scan_en` included, to all 12,386 SE
-pins. Run s5 passes slack in both modes (setup +11.1 ps at SS, hold +2.0 ps at FF, shift hold
-+2.0 ps at FF, `scan_en` +1,245.4 ps setup at SS and +61.2 ps hold at FF), the hand-off check passes
-with every port bit of both modes within 0.01 ps, and the project's checks pass; but run s5 ends
-SIGNOFF FAIL on `electrical`: 38 `scan_en` pins on the tree's leaves are over the 320 ps slew limit
-at SS (worst 340.9 ps). Release 1.2 is not made, and `runs/signoff.csv` is still run s4's. The
-layout picture of runs r8 and r9 is `runs/r8_final_cells.png`. Release 1.1 is commit `c43a877`, run
-from `aa63703`; release 1.0 is commit `fdd1109`, run from `7cdcacd`. The repository carries no
-release tags.
+**Status: release 1.2, signed off.** Release 1.2 is the commit that records the release run rel3
+(`runs/r10_release_1_2.rst`), which ran `make signoff RELEASE=1` on commit `75eb00f` over the build
+folder of run r10 and ended SIGNOFF PASS under the release bars with `signoff/pending` empty. Every
+figure below is that of run r10 (the flow, rebuilt from synthesis), sign-off run s6 on its
+database (`signoff run --record`, SIGNOFF PASS, whose figures `runs/signoff.csv` holds) and the
+release run rel3, which repeated them. Release 1.2 times the scan-shift mode in full: `scan_en` is
+free in shift and timed against both clocks to all 12,386 SE pins, every register, macro and clock
+gate is clocked in shift, and all 299 ports with a path are timed; placement builds a `scan_en`
+tree whose leaves are bounded in loads and span, so that its routed slew stays at 134.4 ps against
+the kit's 320 ps. Release 1.1 is commit `c43a877`, run from `aa63703`; release 1.0 is commit
+`fdd1109`, run from `7cdcacd`. The repository carries no release tags.
 
 **RTL freeze.** The RTL is frozen at commit `ebf171e`. Later RTL changes need a reason from a
 report, a review or a failing test. The outline was sized at RTL freeze at 54% utilization from the
@@ -45,44 +39,43 @@ south:
 
 ## Targets and results
 
-Figures come from the two release runs. The layout is that of the release run rel1: the RTL of
-commit `ebf171e` and the scripts and feed points of commit `7cdcacd`, built from synthesis by one
-`make signoff RELEASE=1`. The release run rel2 (commit `aa63703`) reused its databases unchanged,
-rebuilt the views and ran the project's checks, the hand-off check and `signoff run --release`
-again. Each figure names what made it: "rel1" for the flow, "rel2" for a project or hand-off check
-of run rel2, and "rel2 sign-off" for its `signoff run --release`. Every figure of the block equals
-that of run r7 (the flow) and sign-off run s4 (its sign-off) on the same database. Runs are recorded
-in `runs/`, and `runs/signoff.csv` holds the figures of run s4, which the release bars compared with
-run rel2's.
+Figures come from run r10 (the flow: the RTL of commit `ebf171e` and the scripts of commit
+`a549f50`, built from synthesis by `make gds THREADS=8`), from sign-off run s6 on its final database
+and from the release run rel3, which reused that database and ran the project's checks, the
+hand-off check and `signoff run --release` again with the same figures. Each figure names what made
+it: "r10" for the flow or a project check of run r10, "s6" for its sign-off run. Runs are recorded
+in `runs/`, and `runs/signoff.csv` holds the figures of run s6, which the release bars compared with
+run rel3's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained workload | at most 310 cycles per output pixel | 297 (304,110 cycles for 1,024 pixels) | rel2 sign-off, CI |
-| Expanded-channel lanes | 2, 4 or 8 | 4 | rel2 sign-off |
-| Outline | 1.4:1, long side south, 42,980 to 42,995 um2 | 245.322 x 175.230 um, 42,987.8 um2, 1.400:1 | rel1, rel2 sign-off |
-| Bench | every run passes, bit-exact | 12 of 12 runs pass | rel2 sign-off, CI |
-| Coverage | 90% of lines and branches | 100% and 100% | rel2 sign-off, CI |
-| Mutants | 85% caught (26 of 30), 70% in control (14 of 20) | 28 of 30, 20 of 20 | rel2 sign-off, CI |
-| Gate-level bench | passes on the synthesized and final netlists | 24 of 24 items | rel2 sign-off |
-| Equivalence | final netlist equal to the synthesized netlist and the RTL | 12,378 registers and 101 outputs proved | rel2 sign-off |
-| Core clock at SS, setup | 889 ps, slack at least 0 | +1.4 ps, met in every mode and corner | rel2 sign-off |
-| Hold at SS, TT and FF | slack at least 0 | +14.1 ps at SS, +15.9 ps at TT, +3.4 ps at FF | rel2 sign-off |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | worst slew 298.2 ps against 320 ps, no pin over | rel2 sign-off |
-| Clock-pin slew at TT | at most 60 ps | 47.8 ps | rel2 sign-off |
-| Port skew | within 5% of the period of the mean arrival | 35.5 ps at SS, 26.6 ps at TT, 23.3 ps at FF, against 44.45 ps | rel2 sign-off |
-| Core clock insertion at SS | at most 350 ps | registers 275.5 to 348.0 ps, macros 301.7 to 310.8 ps (extracted) | rel2 (`scripts/insertion_delay.tcl`) |
-| Stream port registers | 320 to 350 ps (stream-latency rule) | 322.2 to 348.0 ps | rel2 (`scripts/insertion_delay.tcl`) |
-| Cells | about 50,000 (estimate), at most 100,000 | 79,043 synthesized, 84,212 in the final database (73,357 without buffers and ties) | rel2 sign-off |
-| Utilization | 54% at the floorplan | 53.88% at the floorplan, 55.49% final | rel1, rel2 |
-| SLVT share | at most 35% of cells | 0.75% | rel2 |
-| Routing | no violation, nothing above M7 | 0 violations, 548,910 um of wire on M2 to M7 | rel1, rel2 sign-off |
-| Static IR drop | 2% for the block | VDD 5.94 mV (0.94%), VSS 5.53 mV (0.88%), sources at the M8 crossings (estimate, typical-only SRAM power) | rel2 sign-off |
-| Power at SS, workload | recorded | 78.92 mW (estimate, typical-only SRAM power) | rel2 sign-off |
-| DRC, LVS, antennas | clean | DRC passes (90 of 450 windows drawn), LVS passes, the kit has no antenna rules | rel2 sign-off |
-| Scan | 16 chains, every flop on a chain | 12,378 flops, shift simulation passes on the final netlist | rel2 (`scripts/scan_shift.sh`) |
-| Four-state reset | no control output unknown after reset | passes on the synthesized netlist | rel2 (`scripts/fourstate.sh`) |
-| Hand-off views | LEF and Liberty models that four copies can be placed and timed from untouched | `make handoff-check` passes on the views of run rel2, which equal the committed `views/` | rel2, rel2 sign-off |
-| Timing models | every port bit within 2 ps above and 15 ps below the block's own slack, setup at SS, hold at SS and FF, functional and shift | within 0.01 ps (-0.01 to +0.01 ps) at every bit in both modes at SS and FF | rel2, m1 |
+| Throughput, sustained workload | at most 310 cycles per output pixel | 297 (304,110 cycles for 1,024 pixels) | s6, CI |
+| Expanded-channel lanes | 2, 4 or 8 | 4 | s6 |
+| Outline | 1.4:1, long side south, 42,980 to 42,995 um2 | 245.322 x 175.230 um, 42,987.8 um2, 1.400:1 | r10, s6 |
+| Bench | every run passes, bit-exact | 12 of 12 runs pass | s6, CI |
+| Coverage | 90% of lines and branches | 100% and 100% | s6, CI |
+| Mutants | 85% caught (26 of 30), 70% in control (14 of 20) | 28 of 30, 20 of 20 | s6, CI |
+| Gate-level bench | passes on the synthesized and final netlists | 24 of 24 items | s6 |
+| Equivalence | final netlist equal to the synthesized netlist and the RTL | 12,378 registers and 101 outputs proved | s6 |
+| Core clock at SS, setup | 889 ps, slack at least 0 | +0.2 ps (func SS, a write into `u_res`), met in every mode and corner; shift +686.7 ps at SS | s6 |
+| Hold at SS, TT and FF | slack at least 0 | +11.2 ps at SS, +6.6 ps at TT, +2.1 ps at FF, in both modes | s6 |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | worst slew 281.7 ps against 320 ps, worst `scan_en` load 134.4 ps, no pin over | s6; `make check-electrical` on r10 |
+| Clock-pin slew at TT | at most 60 ps | 53.0 ps | s6 |
+| Port skew | within 5% of the period of the mean arrival | 33.5 ps at SS, 25.0 ps at TT, 22.4 ps at FF, against 44.45 ps | s6 |
+| Core clock insertion at SS | at most 350 ps | registers 279.6 to 347.2 ps, macros 298.9 to 307.2 ps (extracted) | r10 (`scripts/insertion_delay.tcl`) |
+| Stream port registers | 320 to 350 ps (stream-latency rule) | 322.8 to 347.2 ps | r10 (`scripts/insertion_delay.tcl`) |
+| Cells | about 50,000 (estimate), at most 100,000 | 79,043 synthesized, 84,126 in the final database (73,357 without buffers and ties) | s6 |
+| Utilization | 54% at the floorplan | 53.88% at the floorplan, 55.50% final | r10 |
+| SLVT share | at most 35% of cells | 0.85% | r10 |
+| Routing | no violation, nothing above M7 | 0 violations, 553,205 um of wire on M2 to M7 | r10, s6 |
+| Static IR drop | 2% for the block | VDD 6.18 mV (0.98%), VSS 5.37 mV (0.85%), sources at the M8 crossings (estimate, typical-only SRAM power) | s6 |
+| Power at SS, workload | recorded | 78.94 mW (estimate, typical-only SRAM power) | s6 |
+| DRC, LVS, antennas | clean | DRC passes (90 of 450 windows drawn), LVS passes, the kit has no antenna rules | s6 |
+| Scan | 16 chains, every flop on a chain | 12,378 flops, shift simulation passes on the final netlist | r10 (`scripts/scan_shift.sh`) |
+| Shift timing | every register clocked and every port and `scan_en` timed in shift | 12,378 of 12,378 registers, 8 of 8 macros and 8 of 8 clock gates clocked, 299 of 299 ports timed, `scan_en` timed to 12,386 of 12,386 SE pins (worst +1,292.4 ps setup at SS, +27.2 ps hold at FF) | r10 (`make check-coverage`) |
+| Four-state reset | no control output unknown after reset | passes on the synthesized netlist | r10 (`scripts/fourstate.sh`) |
+| Hand-off views | LEF and Liberty models that four copies can be placed and timed from untouched | `make handoff-check` passes on the views of run r10, which equal the committed `views/` | r10, s6 |
+| Timing models | every port bit within 2 ps above and 15 ps below the block's own slack, setup at SS, hold at SS and FF, functional and shift | within 0.01 ps (-0.01 to +0.01 ps) at every bit in both modes at SS and FF | r10 |
 
 ## What is closed and what is open
 
@@ -99,22 +92,17 @@ release run rel1, one `make signoff RELEASE=1` from a clean checkout, ending SIG
 release bars; timing models of the functional and the scan-shift mode at SS and FF that carry the
 block's own timing, and a hand-off check that holds every port bit of them to the block and was seen
 to fail on five faulty sets of views (`make handoff-faults`, run m1); the release run rel2 of
-release 1.1, ending SIGNOFF PASS with the release bars.
+release 1.1, ending SIGNOFF PASS with the release bars; the scan-shift mode timed in full
+(`scan_en` free and timed against both clocks, every register and clock gate clocked, a coverage
+check of what each mode's constraints time, seen to fail on release 1.1's shift constraints); a
+`scan_en` tree sized for routed slew, with the routed ECO repairing slew to a guard under the limit
+and a slew check on the final database (`make check-electrical`, seen to fail with weak leaves);
+the release run rel3 of release 1.2, ending SIGNOFF PASS with the release bars.
 
 Open:
 
-- Main's database (runs r8 and r9) fails sign-off on slew: 38 `scan_en` pins on leaves of the tree
-  that placement builds read up to 340.9 ps at SS against 320 ps (run s5). The routed ECO's one
-  buffer halfway along a slow leaf was not enough, and no stage of the flow checks data-pin slew
-  after the ECO. The fix (smaller `scan_en` leaves at placement and a slew check on the final
-  database) restarts the flow from placement; release 1.2 needs it, sign-off with `--record`, and
-  a release run.
-- On release 1.1's database, freed `scan_en` missed the shift budget by 470.35 ps (SS setup) and
-  17.39 ps (FF hold); release 1.1's shift constraints held it at 1, so neither sign-off nor the
-  models timed it (run m2). Sign-off's own shift sessions clocked every flop; the flow's, the
-  models' and the hand-off check's sessions clocked 478 of 12,378.
-- Slack is thin at the corners that bind: SS setup +1.4 ps and FF hold +3.4 ps (runs s4 and
-  rel1). Both are within sign-off's bars, but flat timing at the NPU can read hold inside a block a few ps worse
+- Slack is thin at the corners that bind: SS setup +0.2 ps and FF hold +2.1 ps (run s6; +1.4 ps and
+  +3.4 ps on run r7's database in releases 1.0 and 1.1). Both are within sign-off's bars, but flat timing at the NPU can read hold inside a block a few ps worse
   than the block alone, so the NPU's flat timing must confirm FF hold at the block's scan and
   input paths.
 - The timing models were read only by OpenSTA, one corner a session, as the hand-off check reads
@@ -130,8 +118,14 @@ Open:
   bounded to one shift period. Liberty carries one setup arc for each clock, so the shift models
   give `scan_en` one arc per clock, chosen so that the worse of the clocked and the bounded check
   gives the block's worst slack: exact for a reader who applies the block's delays and bounds, and
-  up to 70.1 ps (SS) and 49.3 ps (FF) pessimistic at `apb_pclk` for one who leaves the bounds out
-  (run r9's models).
+  up to 68.3 ps (SS) and 47.5 ps (FF) pessimistic at `apb_pclk` for one who leaves the bounds out
+  (run r10's models).
+- The slew guard of the routed ECO (24 ps under the kit's 320 ps) is set for the ECO's own changes,
+  which it reads only on its own extraction; the flow's extraction and sign-off's gave the same
+  slew at every `scan_en` load and at the worst pin of run r10, but run r9's flow figures at the
+  38 pins that sign-off run s5 failed were not recorded and can no longer be read (its database
+  was lost with its machine). Some `scan_en` leaves drive only a few loads, where the span bound
+  cut a register group's edge (373 leaves, 1 to 40 loads).
 - `make handoff-faults` takes the models of release 1.0 from the repository's history (commit
   `fdd1109`), and `make coverage-faults` the shift constraints of release 1.1 (commit `aa63703`),
   so neither can run in a checkout without history.
@@ -142,7 +136,7 @@ Open:
   29.2 ps (FF) more lenient than taking the other side. The block's constraints and the hand-off
   check's NPU context both count so, which is why the models match the block; the models'
   clock-to-output arcs themselves are late and early as they should be, and the stream outputs keep
-  223.2 ps of setup and 115.8 ps of hold slack at SS in that context (run rel2). Left as it stands,
+  219.8 ps of setup and 113.5 ps of hold slack at SS in that context (run r10). Left as it stands,
   since the constraints are frozen.
 - The incremental route of the ECO still visits every worker in its first two passes (29 and 27
   minutes of its 61 in run r7, 25 and 24 of its 54 in run rel1, with the same result). The cause
@@ -171,6 +165,39 @@ Open:
 - The bench has the most runs that sign-off takes (12), so a new case must join an existing run.
 - LANES stays at 4 although 2 would come nearer the 50,000-cell estimate, because 2 lanes would
   take about 594 cycles per pixel against the 310 limit (see the plan, section Lane count).
+
+## Release 1.2
+
+Release 1.2 is the commit that records the release run rel3. Its database, views and figures are
+those of run r10 and its sign-off run s6; the release run rel3 ran `make signoff RELEASE=1
+THREADS=8 SIGNOFF_JOBS=12` in a clean clone of commit `75eb00f` over a copy of run r10's build
+folder, and ended SIGNOFF PASS under the release bars with `signoff/pending` empty. The run record
+is `runs/r10_release_1_2.rst`.
+
+What changed from release 1.1:
+
+- Shift constraints: `scan_en` is free in shift and timed against both clocks, with each pairing
+  with the other clock bounded to one shift period. Every register, macro and clock gate is clocked
+  in shift (478 of 12,378 registers and 0 of 8 gates before), and 299 of 299 ports are timed (210
+  of 298 before).
+- The `scan_en` tree: placement builds leaf, branch and trunk buffers, each leaf bounded to 40
+  loads and a 24 um box half-perimeter (373 leaves, 45 branches, 9 trunks in run r10). The routed
+  ECO repairs slew to a 296 ps guard with `scan_en` free, and the ECO and final stages print the
+  worst slew and capacitance with their pins. Worst `scan_en` load slew 134.4 ps at SS in both the
+  flow and sign-off, against 340.9 ps in sign-off run s5 of the grid-cut tree.
+- Models: the shift models carry `scan_en`'s arcs against both clocks, one arc per clock chosen so
+  that the worse of the clocked and the bounded check gives the block's worst slack.
+- Checks: `make check-coverage` counts what each mode's constraints time and fails on anything left
+  out (`make coverage-faults` fails release 1.1's shift constraints); `make check-electrical`
+  holds every pin to the slew guard (`make electrical-faults` fails weak leaves).
+
+Open in release 1.2, each listed under "What is closed and what is open" above: slack is thin at SS
+setup (+0.2 ps) and FF hold (+2.1 ps); the first two passes of the ECO's incremental route still
+visit every worker; two mutants survive; the RTL assertion on the sustained shape fires on legal
+one-column shapes; the residual fetch reads one word past a block's end when `pad_bottom` is 0; the
+models were read only by OpenSTA, one corner a session; the output budgets take the reference
+register's arrival on the lenient side of the NPU's capture; and `scan_en`'s one arc per clock is
+pessimistic for a reader who leaves out the block's bounds.
 
 ## Release 1.1
 
@@ -267,6 +294,7 @@ check. It takes about 12 minutes.
 | `make gds`, `make views` | GDS and the hand-off views (LEF, late and early Liberty models of both modes at SS and FF with their clock reports, netlist, SPEF, SDC) |
 | `make fourstate`, `make scan-shift`, `make back-checks` | The project's own checks; `back-checks` includes `make check-coverage`, which counts what each mode's constraints time on the final database |
 | `make coverage-faults` | The coverage check on the shift constraints of release 1.1, which must fail it |
+| `make check-electrical`, `make electrical-faults` | Slew and capacitance of every pin of the final database at SS against the flow's slew guard (in `back-checks`); the same with every `scan_en` leaf swapped to BUFx2, which must fail it |
 | `make handoff-check` | The hand-off check of the views, the timing models held to the block port by port |
 | `make handoff-faults` | The hand-off check on five faulty sets of views, each of which must fail it |
 | `make ci` | Everything that CI runs |
@@ -280,7 +308,10 @@ about 33 GB, so it must not share a 48 GB machine with a sign-off run. From an e
 min of it in the two detailed routes, and its sign-off step 32.5 minutes at `SIGNOFF_JOBS=12`. Over
 the build folder of run rel1, with only the views' scripts changed, `make signoff RELEASE=1` took
 48 min 19 s in the release run rel2: views 4.9 min, feed points and project checks 7.8 min, the
-hand-off check 4.3 min and the sign-off step 31.3 min.
+hand-off check 4.3 min and the sign-off step 31.3 min. Machines of the same kind differ in speed: on
+the machine of run r10, `make gds THREADS=8` from the placement stage took 3 h 23 min (detailed
+routes 80 and 40 minutes) and a whole sign-off run 33 minutes at `-j 10`, against 1 h 30 min to GDS
+from synthesis for run r9 on another.
 
 ## Tools
 
