@@ -54,6 +54,9 @@ CASES = [
     dict(name="ld_enable", seed=1012, tap_header=True,
          shape=dict(cin=8, cexp=16, cout=16, in_cols=6, in_rows=4, pad_left=1, pad_right=1,
                     pad_top=1, pad_bottom=1)),
+    dict(name="pace", seed=1013,
+         shape=dict(cin=32, cexp=128, cout=32, in_cols=4, in_rows=3, pad_left=1, pad_right=1,
+                    pad_top=1, pad_bottom=1)),
 ]
 
 DEFAULT_TARGET = {"expand": 36, "depth": 36, "project": 40}

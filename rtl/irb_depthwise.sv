@@ -68,6 +68,7 @@ module irb_depthwise
   logic half_ready;
   logic rows_ready;
   logic issue;
+  logic row_short;
 
   logic [1:0] claimed;
   logic [1:0] half_late;
@@ -131,9 +132,11 @@ module irb_depthwise
 
   assign row_done = issue && row_last;
 
-  // a half is late when its pixel had to wait for rows
-  assign half_starved = half_late | (~claimed & {2{row_wait || row_waited}});
-  assign row_wait = row_first && row_gap == 2'd0 && !row_ready && params_ready && half_ready && !restart;
+  // a half is late when its pixel lacked rows at some cycle before it started, whatever else it
+  // waited for; row_wait is the narrower case of a pixel that waits for a row and nothing else
+  assign row_short = row_first && row_gap == 2'd0 && !row_ready && !restart;
+  assign half_starved = half_late | (~claimed & {2{row_short || row_waited}});
+  assign row_wait = row_short && params_ready && half_ready;
 
   // walk kernel columns, groups and output columns
   always_ff @(posedge gclk) begin
@@ -207,7 +210,7 @@ module irb_depthwise
       release_half <= 1'b0;
       row_waited <= 1'b0;
     end else begin
-      if (row_wait)
+      if (row_short)
         row_waited <= 1'b1;
       if (issue && pixel_first) begin
         claimed[fill_half] <= 1'b1;

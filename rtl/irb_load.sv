@@ -155,7 +155,8 @@ module irb_load
   assign hdr_weight = hdr_kind == KIND_EXPAND || hdr_kind == KIND_PROJECT || hdr_kind == KIND_PARAM;
   assign hdr_row = hdr_kind == KIND_ROW;
   assign hdr_malformed = !(hdr_weight || hdr_row) || hdr_count == 9'd0;
-  assign hdr_fits = 9'(hdr_start) + hdr_count <= 9'(SRAM_DEPTH);
+  // START + COUNT reaches 510, so the sum and the compare take 10 bits
+  assign hdr_fits = 10'(hdr_start) + 10'(hdr_count) <= 10'(SRAM_DEPTH);
   assign hdr_row_ok = hdr_count == row_beats;
   assign hdr_takeable = hdr_malformed
                         || (hdr_weight && !running)

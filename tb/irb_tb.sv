@@ -40,6 +40,7 @@ module irb_tb;
 
   // header kinds
   localparam int KIND_EXPAND  = 1;
+  localparam int KIND_PROJECT = 2;
   localparam int KIND_PARAM   = 3;
   localparam int KIND_ROW     = 4;
 
@@ -1694,6 +1695,10 @@ module irb_tb;
     irq_expect(1'b0, "START_ERR cleared");
     res_stop_at = 32'h7FFF_FFFF;
     finish_block(item, 1000);
+
+    // the sustained shape at 4 x 3 pixels with every pad and no residual, under the pacing assertion
+    run_single(read_case("pace"), 200_000);
+    note("pace checked");
   endtask
 
   // set CTRL.LD_EN and open the source up to limit at the APB edge that completes the write
@@ -1970,6 +1975,34 @@ module irb_tb;
     push_load(short_block, short_block.weight_beats, short_block.load_beats);
     run_pushed(short_block, 200_000);
     note("malformed weight header while running checked");
+
+    // START + COUNT of 512 or more, one header of each weight kind while idle: each sets HDR_ERR, its
+    // beats are discarded with BURST_OPEN clear, and every memory keeps the block's words
+    begin
+      int kinds [3] = '{KIND_EXPAND, KIND_PROJECT, KIND_PARAM};
+      int starts [3] = '{42, 255, 1};
+      int counts [3] = '{494, 257, 511};
+      int header_at;
+      foreach (kinds[k]) begin
+        header_at = push_beat(make_header(kinds[k], starts[k], counts[k]));
+        for (int i = 0; i < counts[k]; i++)
+          void'(push_beat(random_beat(build_random)));
+        ld_limit = header_at + 1 + counts[k] / 2;
+        wait_load_taken(ld_limit, 5000, "first half of an oversized burst");
+        wait_core(8);
+        status_expect(32'h0, $sformatf("kind %0d, START %0d + COUNT %0d, halfway through its beats",
+                                       kinds[k], starts[k], counts[k]));
+        ld_limit = ld_count;
+        wait_load_taken(ld_count, 5000, "second half of an oversized burst");
+        wait_core(50);
+        flags_expect(FLAG_HDR_ERR, $sformatf("kind %0d, START %0d + COUNT %0d", kinds[k], starts[k],
+                                             counts[k]));
+        flags_clear(FLAG_HDR_ERR);
+      end
+    end
+    push_load(short_block, short_block.weight_beats, short_block.load_beats);
+    run_pushed(short_block, 200_000);
+    note("START + COUNT of 512 or more checked");
   endtask
 
   // choose the test, then wait for its process to finish
