@@ -39,6 +39,9 @@ Port              Direction  Width  Function
 ``scan_out``      out        16     Scan chain outputs
 ================  =========  =====  ==============================================================
 
+Either clock may run below its rated frequency, as long as ``apb_pclk`` stays at or below
+``core_clk`` / 5.625.
+
 Both streams follow the usual valid/ready rules. A beat moves on a rising edge of ``core_clk`` at
 which valid and ready are both high. Once ``res_valid`` is high it stays high, with ``res_data``
 unchanged, until the beat is accepted. The block does not require the same of ``ld_valid``, and
@@ -129,7 +132,8 @@ Registers
 
 Registers are 32 bits wide at word addresses. Fields not listed read as zero and ignore writes. An
 access to an address that is not in the table ends with ``apb_pslverr`` high, reads as zero and
-changes nothing.
+changes nothing. Every other access ends without ``apb_pslverr``, apart from a core reset (see
+Resets). Writes to read-only registers, and configuration writes while ``BUSY`` is set, are ignored.
 
 =======  ==============  ======  =====================================================
 Address  Name            Access  Function
@@ -151,6 +155,7 @@ Address  Name            Access  Function
 Bits   Field       Reset  Function
 =====  ==========  =====  ===========================================================
 0      ``LD_EN``   0      Header parsing. While 0 every load beat is accepted and discarded.
+                          Writing 1 while it is 1 changes nothing.
 =====  ==========  =====  ===========================================================
 
 ``CMD``:
@@ -169,7 +174,8 @@ Bits   Field            Meaning
 0      ``BUSY``         A start is pending, a block is running, or result beats remain
 1      ``PENDING``      A start was accepted and waits for the first input-row header
 2      ``RUNNING``      A block is running
-3      ``BURST_OPEN``   A weight or parameter burst has been started and not finished
+3      ``BURST_OPEN``   A weight or parameter burst has been started and not finished. The
+                        beats of a malformed header are discarded with ``BURST_OPEN`` clear.
 4      ``DROP``         Input-row bursts are being discarded after a header error
 =====  ===============  ==================================================================
 
@@ -307,15 +313,17 @@ A block runs through three states: idle, pending and running.
    block and left out.
 2. You write ``CMD.START``. The start is refused and sets ``START_ERR`` when a start is already
    pending, a block is running or result beats remain, or a weight or parameter burst is open. It is
-   refused and sets ``CFG_ERR`` when the configuration is not legal. Otherwise the engine becomes
-   pending.
+   refused and sets ``CFG_ERR`` when the configuration is not legal. When both reasons apply, only
+   ``START_ERR`` is set. Otherwise the engine becomes pending.
 3. While the engine is pending, weight and parameter bursts are still taken and written. The block
    starts running when an input-row header reaches the head of the load stream, and that header is
    then checked against the block's row length. A block therefore always starts with every weight
    and parameter burst ahead of its first row loaded, whether ``CMD.START`` came before or after
    them.
-4. The block takes exactly ``in_rows`` input-row bursts. It ends when its last result beat has been
-   accepted on the result stream. ``DONE`` is then set, and the engine is idle.
+4. The block takes exactly ``in_rows`` input-row bursts. It ends once its last result beat and the
+   last beat of its last input row have both been accepted. At stride 2 with an even ``R`` the last
+   input row is unreached and can arrive after the last result beat. ``DONE`` is then set, and the
+   engine is idle.
 
 Headers that arrive early are held with ``ld_ready`` low and lose nothing:
 
@@ -336,8 +344,8 @@ A malformed header while the engine is idle sets ``HDR_ERR`` and its beats are d
 else changes.
 
 A malformed header while a start is pending or a block is running also ends that block. ``HDR_ERR``
-and ``ABORT`` are set, every unit returns to idle at once, and result beats already queued are
-still offered and must be accepted before ``BUSY`` clears. ``DONE`` is not set. The load unit then
+and ``ABORT`` are set, every unit returns to idle at once, and result beats already queued (at most
+four) are still offered and must be accepted before ``BUSY`` clears. ``DONE`` is not set. The load unit then
 discards input-row bursts, each by its own ``COUNT``, and shows ``DROP``, until the next weight or
 parameter header or the next accepted start. This keeps the rows of the ended block from being
 taken as rows of the next one.
@@ -408,6 +416,9 @@ Start against a burst      A start during an open weight or parameter burst is r
 Start against a row        A row header waits for a pending start. The pending start waits for
 header                     the row header.
 Two APB accesses           APB has one master, and accesses are performed in order.
+APB against an event       ``STATUS`` and ``IRQ_STATUS`` show an event at the ports within eight
+                           ``core_clk`` cycles. An access that meets it may act before or after
+                           it, and a flag that is set and cleared in the same cycle stays set.
 =========================  ===================================================================
 
 Resets
@@ -416,26 +427,32 @@ Resets
 Each domain can be reset alone. The clock of a domain must run while its reset is low.
 
 ``core_rst_n`` resets every register of the engine, the register file included, and loses the
-block in progress and every queued result beat. Count the rising edges of ``core_clk`` from the
+block in progress and every queued result beat. The three memories keep what was written before the
+reset. Count the rising edges of ``core_clk`` from the
 first that samples ``core_rst_n`` low. Beats can still move at edges 1 to 3. From edge 4 until the
 third edge that samples ``core_rst_n`` high again, ``ld_ready`` and ``res_valid`` are low. After
 that the load unit accepts and discards beats until ``CTRL.LD_EN`` is set. ``core_rst_n`` must stay
 low for at least three ``apb_pclk`` cycles.
 
-While the core is in reset, and until ``core_rst_n`` has been seen high in the APB domain, every APB
-access ends in its next cycle with ``apb_pslverr`` high and changes nothing. An access that was
-waiting for the core when the reset came ends in the same way. Allow six ``apb_pclk`` cycles after
+An access set up from the third ``apb_pclk`` edge that samples ``core_rst_n`` low, until
+``core_rst_n`` has been seen high in the APB domain, ends in its next cycle with ``apb_pslverr`` high
+and changes nothing. An access waiting for the core at that edge ends the same way, or completes if
+the core has already answered it, and the reset then clears what a write set. Allow six ``apb_pclk`` cycles after
 ``core_rst_n`` rises before an access succeeds, and retry one that ended with ``apb_pslverr``.
 
 ``apb_presetn`` resets the APB side of the bridge and ``irq``, and must also reset the APB master
-that drives the block. It must stay low for at least two ``apb_pclk`` cycles. The engine runs on. While the APB side
-is in reset, and for two ``apb_pclk`` edges after ``apb_presetn`` rises, ``apb_pready`` is low, and an
-access started then waits and completes afterwards. An access in progress when the reset came is
-either performed whole or not at all. ``irq`` is low during the APB reset and follows the flags
-again within three ``apb_pclk`` cycles after it.
+that drives the block. It must stay low for at least two ``apb_pclk`` cycles. The engine runs on. ``apb_pready`` and ``irq`` are
+low from the fourth ``apb_pclk`` edge after ``apb_presetn`` falls until the second edge after it
+rises. An access in progress before that can still complete, even at the first edge after a
+two-cycle reset, and is performed whole or not at all. An access started within that window waits
+and completes afterwards. ``irq`` follows the flags again within three ``apb_pclk`` cycles after the
+reset.
 
 Interrupt
 ---------
 
 ``irq`` is a level in the ``apb_pclk`` domain. It follows a change of the flags or enables within
 four ``apb_pclk`` cycles. You clear it by writing 1 to the flags that are set.
+
+``apb_pclk`` may stop between accesses while both resets are high. ``irq`` then holds its level and
+follows the flags within four ``apb_pclk`` cycles after the clock restarts.
