@@ -88,14 +88,21 @@ stream_summary eco_start $stream_pins
 trim_stream_buffers eco $stream_pins
 stream_summary eco_trimmed $stream_pins
 
-# Give the stream registers that share a leaf with other registers, and come early or with a slow edge, a delay
-# buffer of their own, in LVT so that the trim after routing can move it either way
+# Give the stream registers that share a leaf with other registers, and come early or with a very slow edge, a
+# delay buffer of their own, in LVT so that the trim after routing can move it either way. The buffer adds about
+# 28 ps at SS, as much as the window is wide, so it serves only registers below the window: given to a register
+# already in it for its edge, it pushed it out (run r11's first ECO put 5 registers at 335 ps and 3 at 345 ps,
+# with slew up to 57 and 62 ps, on buffers that took them to 365 ps). A slow edge on a stream register is
+# therefore left to its leaf up to 65 ps at SS: sign-off's bound is 60 ps at TT, and on run r11's routed leaves
+# TT slew at those pins was 0.82 to 0.90 of SS slew (46.8 for 57.2 ps, 55.3 for 61.8 ps), so 65 ps at SS is
+# about 58 ps at TT.
 set stream_buffer BUFx12_ASAP7_75t_L
+set stream_slew_ps 65.0
 set groups {}
 foreach pin $stream_pins {
   set driver [[lindex [get_pins -of_objects [$pin net] -filter "direction == output"] 0] instance]
   if {[string match stream_clock* [get_full_name $driver]]} continue
-  if {[arrival $pin ss] < $stream_floor_ps || [get_property $pin slew_max] > $clock_slew_ps} {
+  if {[arrival $pin ss] < $stream_floor_ps || [get_property $pin slew_max] > $stream_slew_ps} {
     dict lappend groups [get_full_name [$pin net]] $pin
   }
 }

@@ -43,11 +43,21 @@ foreach corner $corners {
 }
 report_corners final $corners
 stream_summary final $stream_pins
+# The ECO holds register clock pins to 55 ps at SS, stream registers to 65 ps (flow/eco.tcl)
 set slow_pins 0
+set stream_slow 0
+set stream_worst 0.0
 foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == CLK"] {
-  if {[get_property $pin slew_max] > 55.0} { incr slow_pins }
+  set slew [get_property $pin slew_max]
+  if {$pin in $stream_pins} {
+    set stream_worst [expr {max($stream_worst, $slew)}]
+    if {$slew > 55.0} { incr stream_slow }
+  } elseif {$slew > 55.0} {
+    incr slow_pins
+  }
 }
-puts "final: $slow_pins register clock pins over 55 ps"
+puts "final: $slow_pins register clock pins over 55 ps, stream registers aside"
+puts [format "final: %d stream register clock pins over 55 ps, the slowest at %.1f ps" $stream_slow $stream_worst]
 set report $out_dir/final_timing.rpt
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $report
