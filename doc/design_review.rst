@@ -121,11 +121,12 @@ clean clone of commit ea44ba6.
      - The load unit trusted the header's beat count and checked state only at the header. A row
        header of 72 beats swallows the next block's weights, and a start during a parameter burst
        collides with it on the ``u_prm`` port.
-     - The row count must equal the configured row length, start plus count must fit the macro,
-       malformed bursts are discarded by their count, and a start is refused while a weight or
-       parameter burst is open.
+     - The row count must equal the configured row length, start plus count must fit the macro
+       (summed and compared in 10 bits, since the sum reaches 510), malformed bursts are discarded
+       by their count, and a start is refused while a weight or parameter burst is open.
      - ``regs_errors``, ``header_errors``
-     - Passed in ``regs_errors``, ``header_errors`` and ``header_errors``.
+     - Passed in ``regs_errors`` and ``header_errors``, which includes one header of each weight
+       kind with ``START + COUNT`` of 512 or more.
    * - DR-11
      - serious
      - A well-formed weight header queued while the previous block drains was rejected and
@@ -146,10 +147,13 @@ clean clone of commit ea44ba6.
      - minor
      - Depthwise needs five parameter words a group, so the ``u_prm`` port bounds it at about 233
        cycles a pixel, not 96.
-     - The figures are corrected, and the testbench checks that project never waits for depthwise
-       in the sustained workload.
+     - The figures are corrected, and an RTL assertion checks that in the sustained shape project
+       waits for depthwise only on a pixel that lacked rows, whatever else that pixel also waited
+       for (parameters, a free result half), so that it holds for every legal block.
      - ``workload``, pacing assertion in ``irb_top``
-     - Passed in ``workload`` (297 cycles a pixel), with the pacing assertion in ``irb_top``.
+     - Passed in ``workload`` (297 cycles a pixel). The pacing assertion held in every run, among
+       them the 32-128-32 block of 4 x 3 input pixels with every pad and no residual in
+       ``s1_nores``.
    * - R2-1
      - serious
      - A start accepted between two weight bursts deadlocks. The next weight header is held until

@@ -934,7 +934,8 @@ Bench run                    What it covers
 ``workload_toggle``          The sustained workload with ``res_ready`` toggling
 ``stride2``                  Stride 2 with all four paddings, 16 input rows, weights loaded before
                              the start
-``s1_nores``                 Stride 1 without the residual, 10 input rows
+``s1_nores``                 Stride 1 without the residual, 10 input rows, then the sustained shape
+                             at 4 x 3 input pixels with every pad and no residual (case ``pace``)
 ``smallest``                 The smallest channel counts, 4, 16 and 8 (cases ``smallest_a`` and
                              ``smallest_b``, the latter at stride 2), a one-pixel block with the
                              residual (``smallest_c``), and large expand sums (``bigacc``)
@@ -951,7 +952,9 @@ Bench run                    What it covers
                              in the first cycle after it ends
 ``ld_enable,header_errors``  ``CTRL.LD_EN`` set while a header stream flows, idle and with a block
                              running, then malformed headers while a start is pending and while a
-                             block runs, in one run
+                             block runs, and one header of each weight kind with ``START + COUNT``
+                             of 512 or more while idle, followed by a block on the words loaded
+                             before, in one run
 ``stalls +seed=2``           Random stalls on both streams, a second seed
 ===========================  ======================================================================
 
@@ -964,7 +967,8 @@ Module                 Assertion
 ``irb_top``            At most 5 cycles pass from the last write into a row slot to the first
                        depthwise read of that row.
 ``irb_top``            In the sustained shape (Cin 32, Cexp 128, Cout 32) project waits for
-                       depthwise only on a pixel that depthwise could not start for lack of rows.
+                       depthwise only on a pixel that lacked rows at some cycle before it started,
+                       whatever else it also waited for.
 ``irb_top``            Neither stream moves while its unit's copy of the core reset is asserted,
                        which is the reset window of the Bonette-IRB interface, section Resets.
 ``irb_queue``          No push into a full queue and no pop from an empty one.
