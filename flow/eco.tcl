@@ -67,18 +67,95 @@ unset_case_analysis [get_ports scan_en]
 repair_design -verbose
 set_case_analysis 0 [get_ports scan_en]
 
-# Drive register clock pins with a slow edge from a buffer beside them. Sign-off allows 60 ps at TT; SS is held
-# to 55 ps here, since the slow edges come from long wires, which are alike at every corner.
+# Register clock pins: sign-off allows 60 ps of slew at TT, and the insertion rule 350 ps at SS. The slow edges
+# come from long leaf wires, which are alike at every corner: on run r11's routed leaves TT slew was 0.82 to
+# 0.96 of SS slew. SS is held to 55 ps where a buffer beside the slow pins can take it, that is where the
+# buffer's delay (about 30 ps at SS) keeps them under the ceiling of 348 ps (350 less 2 kept); later pins keep
+# their edge on their leaf up to 62 ps at SS (about 59.5 ps at TT at the largest ratio). In run r11 a leaf of
+# u_load.gclk came at 350.0 to 351.5 ps with 62 to 65 ps edges after routing, and the buffer beside them took
+# 15 registers to 375 ps.
 set stream_pins [stream_clock_pins]
 set tree_buffer BUFx12_ASAP7_75t_SL
 set clock_slew_ps 55.0
+set leave_slew_ps 62.0
+set register_ceiling_ps 348.0
+set buffer_delay_ps 30.0
+
+# Nets that carry a stream register, and the nets above them: the stream window governs those
+set stream_nets {}
+foreach pin $stream_pins {
+  dict set stream_nets [get_full_name [$pin net]] 1
+}
+proc clock_driver {net} {
+  return [[lindex [get_pins -of_objects [get_nets $net] -filter "direction == output"] 0] instance]
+}
+proc clock_parent_net {net} {
+  set input [get_pins -of_objects [clock_driver $net] -filter "direction == input"]
+  if {[llength $input] != 1} { return "" }
+  return [get_full_name [$input net]]
+}
+set stream_parents {}
+dict for {net unused} $stream_nets {
+  set parent [clock_parent_net $net]
+  if {$parent ne ""} { dict set stream_parents $parent 1 }
+}
+proc core_arrival {pin} {
+  if {[catch {arrival $pin ss} time]} { return 0.0 }
+  return $time
+}
+
+# A BUFx12 of the tree that drives late or slow registers becomes a BUFx16f of its flavour: on run r11's leaf
+# above, 8 ps earlier and 6.5 ps faster at the far pins, for 1.3 ps later at the other leaves of its parent.
+# Then the parent of a leaf still within 2 ps of the ceiling, unless a stream register hangs below it.
+proc upsize_clock_driver {net why} {
+  set inst [sta::sta_to_db_inst [clock_driver $net]]
+  if {![regexp {^BUFx12f?_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> flavour]} { return 0 }
+  set from [[$inst getMaster] getName]
+  $inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$flavour]
+  puts "eco: [$inst getName] on $net, $from to BUFx16f_ASAP7_75t_$flavour, $why"
+  return 1
+}
+set register_clock_pins [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == CLK"]
+set upsize {}
+foreach pin $register_clock_pins {
+  set net [get_full_name [$pin net]]
+  if {[dict exists $stream_nets $net]} continue
+  if {[core_arrival $pin] > $register_ceiling_ps || [get_property $pin slew_max] > $clock_slew_ps} {
+    dict set upsize $net 1
+  }
+}
+set upsized 0
+foreach net [dict keys $upsize] {
+  incr upsized [upsize_clock_driver $net "registers late or with a slow edge"]
+}
+set upsize {}
+foreach pin $register_clock_pins {
+  set net [get_full_name [$pin net]]
+  if {[dict exists $stream_nets $net] || [core_arrival $pin] <= $register_ceiling_ps - 2.0} continue
+  set parent [clock_parent_net $net]
+  if {$parent ne "" && ![dict exists $stream_parents $parent]} { dict set upsize $parent 1 }
+}
+foreach net [dict keys $upsize] {
+  incr upsized [upsize_clock_driver $net "above registers within 2 ps of the ceiling"]
+}
+puts "eco: $upsized clock buffers upsized"
+
+# Drive the remaining slow register clock pins from a buffer beside them, where its delay keeps them under the
+# ceiling
 set groups {}
-foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == CLK"] {
+foreach pin $register_clock_pins {
   if {$pin ni $stream_pins && [get_property $pin slew_max] > $clock_slew_ps} {
     dict lappend groups [get_full_name [$pin net]] $pin
   }
 }
 dict for {net pins} $groups {
+  set late [tcl::mathfunc::max {*}[lmap pin $pins { core_arrival $pin }]]
+  set slew [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max }]]
+  if {$late + $buffer_delay_ps > $register_ceiling_ps && $slew <= $leave_slew_ps} {
+    puts [format "eco: %s, %d register clock pins at up to %.1f ps with edges up to %.1f ps, left on their leaf" \
+      $net [llength $pins] $late $slew]
+    continue
+  }
   insert_buffer -net $net -load_pins $pins -buffer_cell $tree_buffer -location [centroid $pins] -buffer_name clock_slew_eco
   puts [format "eco: %s, %d register clock pins over %.0f ps, one buffer" $net [llength $pins] $clock_slew_ps]
 }
@@ -91,18 +168,14 @@ stream_summary eco_trimmed $stream_pins
 # Give the stream registers that share a leaf with other registers, and come early or with a very slow edge, a
 # delay buffer of their own, in LVT so that the trim after routing can move it either way. The buffer adds about
 # 28 ps at SS, as much as the window is wide, so it serves only registers below the window: given to a register
-# already in it for its edge, it pushed it out (run r11's first ECO put 5 registers at 335 ps and 3 at 345 ps,
-# with slew up to 57 and 62 ps, on buffers that took them to 365 ps). A slow edge on a stream register is
-# therefore left to its leaf up to 65 ps at SS: sign-off's bound is 60 ps at TT, and on run r11's routed leaves
-# TT slew at those pins was 0.82 to 0.90 of SS slew (46.8 for 57.2 ps, 55.3 for 61.8 ps), so 65 ps at SS is
-# about 58 ps at TT.
+# already in it for its edge, it pushed it out (run r11's first ECO took 5 registers from 335 ps and 3 from
+# 345 ps to about 365 ps). A stream register's slow edge is therefore left to its leaf up to 62 ps at SS, as above.
 set stream_buffer BUFx12_ASAP7_75t_L
-set stream_slew_ps 65.0
 set groups {}
 foreach pin $stream_pins {
   set driver [[lindex [get_pins -of_objects [$pin net] -filter "direction == output"] 0] instance]
   if {[string match stream_clock* [get_full_name $driver]]} continue
-  if {[arrival $pin ss] < $stream_floor_ps || [get_property $pin slew_max] > $stream_slew_ps} {
+  if {[arrival $pin ss] < $stream_floor_ps || [get_property $pin slew_max] > $leave_slew_ps} {
     dict lappend groups [get_full_name [$pin net]] $pin
   }
 }
