@@ -6,17 +6,15 @@ below comes with a case that fails and the fix that is now in the Bonette-IRB pl
 Bonette-IRB interface. Rows DR-1 to DR-13 are from the first reading and R2-1 to R2-6 from a second
 reading of the corrected plan. Bench runs are named as the testbench names them (``+test=NAME``).
 
-The status of the RTL rows is that of commit 0cfe62c, and the layout rows give their run. All
-twelve bench runs pass on its RTL, with every RTL assertion enabled, 100% of lines and branches
-covered, 28 of 30 mutants caught and 20 of 20 control mutants caught. Two coverage exclusions carry
-their reasons in the sign-off configuration. Sign-off run s4 gave the same figures on the RTL frozen
-at commit ebf171e, and sign-off run s6 on the same RTL. Floorplan, clock tree, routing and IR drop
-are those of run r10, a build from synthesis on the 245.322 x 175.230 um die with the ``scan_en``
-tree of release 1.2, a routed ECO and trim, and of its whole sign-off run s6, which ended with
-SIGNOFF PASS; the release run rel3 (release 1.2) reused that database and passed sign-off's release
-bars with every figure of run s6 unchanged. Releases 1.0 and 1.1 carried run r7's database and
-sign-off run s4's figures, where a row names them. The CI floorplan check passed on the same outline and scripts in a
-clean clone of commit ea44ba6.
+The status of the RTL rows is that of the RTL frozen at commit 0288c16, as sign-off run s7 found
+it: all twelve bench runs pass, with every RTL assertion enabled, 100% of lines and branches
+covered, 28 of 30 mutants caught and 19 of 20 control mutants caught. Two coverage exclusions carry
+their reasons in the sign-off configuration. The layout rows give their run. Floorplan, clock tree,
+routing and IR drop are those of run r11, a build from synthesis on the 245.322 x 175.230 um die
+with the ``scan_en`` tree of release 1.2, a routed ECO and trim, and of its whole sign-off run s7,
+which ended with SIGNOFF PASS. Releases 1.0 and 1.1 carried run r7's database and sign-off run
+s4's figures, and release 1.2 run r10's and run s6's, where a row names them. The CI floorplan
+check passed on the same outline and scripts in a clean clone of commit ea44ba6.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +33,7 @@ clean clone of commit ea44ba6.
      - The outline is sized from the LEF macro sizes with taps included, about 226 x 162 um until
        the first synthesis gives the cell area.
      - Floorplan script, ``scripts/check_floorplan.tcl`` (utilization)
-     - Met. 53.88% at the floorplan and 55.50% in the final database (run r10), where the project's
+     - Met. 53.94% at the floorplan and 55.51% in the final database (run r11), where the project's
        utilization check passed. The CI floorplan check passed at 53.88% in a clean clone of commit
        ea44ba6.
    * - DR-2
@@ -45,7 +43,7 @@ clean clone of commit ea44ba6.
      - The channel width follows from the core width with a 14 um minimum, so the row needs a core
        of at least 189.8 um. Below that the floorplan script stops and the floorplan is reopened.
      - Floorplan script, ``scripts/check_floorplan.tcl`` (channels)
-     - Met. Channels of 26.352 um at the floorplan of runs r7 and r10. The CI check passed on 26.352 um
+     - Met. Channels of 26.352 um at the floorplan of runs r7, r10 and r11. The CI check passed on 26.352 um
        channels (at least 14 um) in a clean clone of commit ea44ba6, and failed on a 9 um channel
        (run r3).
    * - DR-3
@@ -55,8 +53,8 @@ clean clone of commit ea44ba6.
      - The block keeps 2% and the NPU grid 1%. The Bonette-IRB integration notes state the split
        and the M8 strap pitch that the analysis assumes.
      - ``signoff`` IR check with sources at the M8 crossings
-     - Passed in sign-off run s6 on the final database of run r10, with sources at the 337 M8
-       crossings: VDD 6.18 mV (0.98%) and VSS 5.37 mV (0.85%), against the block's 2%. The
+     - Passed in sign-off run s7 on the final database of run r11, with sources at the 337 M8
+       crossings: VDD 5.27 mV (0.84%) and VSS 5.68 mV (0.90%), against the block's 2%. The
        macros' power rests on their typical-only models, so both figures are estimates.
    * - DR-4
      - minor
@@ -67,11 +65,11 @@ clean clone of commit ea44ba6.
        889.
      - Placed timing at SS, then ``signoff`` timing, worst line-buffer path
      - Passed at placement, where the worst line-buffer read arrives at 535 ps with 279 ps of
-       slack (run r5). Routed timing is covered by the slack check of sign-off run s6 on run r10,
-       which passed in both modes at SS, TT and FF with a worst setup slack of +0.2 ps at SS (a
-       write into ``u_res``, from ``u_load.residual_entry``). In the SS timing of sign-off run s4
+       slack (run r5). Routed timing is covered by the slack check of sign-off run s7 on run r11,
+       which passed in both modes at SS, TT and FF with a worst setup slack of +3.8 ps at SS (the
+       chip enable of ``u_res``, from ``u_regs.cfg[22]``). In the SS timing of sign-off run s4
        on run r7 every line-buffer read register (``u_depthwise.window_c``) had at least 150.9 ps
-       of setup slack; that figure was not read again on run r10. Paths from the macros rest
+       of setup slack; that figure was not read again on runs r10 and r11. Paths from the macros rest
        on their typical-only models and are estimates.
    * - DR-5
      - minor
@@ -79,8 +77,8 @@ clean clone of commit ea44ba6.
        (y 74 to 158 um).
      - Every west pin is below the macro row, with ``core_clk`` at the top of the logic band.
      - Floorplan script, ``scripts/check_floorplan.tcl`` (west pins)
-     - Met. ``core_clk`` at 86.0 um, macro row from 89.0 um (runs r7 and r10). The hand-off check on the
-       LEF of run r10 passed its west-edge items. The CI pin check passed in a clean clone of commit
+     - Met. ``core_clk`` at 86.0 um, macro row from 89.0 um (runs r7, r10 and r11). The hand-off check
+       on the LEF of run r11 passed its west-edge items. The CI pin check passed in a clean clone of commit
        ea44ba6 and failed on a moved ``core_clk`` (run r3).
    * - DR-6
      - serious
@@ -89,8 +87,8 @@ clean clone of commit ea44ba6.
      - Every clock-gate enable is ORed with the synchronized reset of its domain.
      - ``signoff`` gate simulation, ``core_reset`` (reset between blocks with every unit idle)
      - Passed in ``core_reset``, including the reset between idle blocks. The gate simulation of
-       sign-off run s6 passed 24 of 24 items, with all twelve bench runs (``core_reset`` among
-       them) on the synthesized and the final netlists of run r10, each from four starting states
+       sign-off run s7 passed 24 of 24 items, with all twelve bench runs (``core_reset`` among
+       them) on the synthesized and the final netlists of run r11, each from four starting states
        (three seeds and all ones).
    * - DR-7
      - serious
@@ -193,11 +191,11 @@ clean clone of commit ea44ba6.
      - The stream-latency rule: stream port registers at 320 to 350 ps of insertion at SS, checked
        after the clock tree is built.
      - ``scripts/insertion_delay.tcl`` on the routed design
-     - Met in run r10. Every stream port register lies at 322.8 to 347.2 ps at SS on extracted
+     - Met in run r11. Every stream port register lies at 320.5 to 347.8 ps at SS on extracted
        parasitics, and ``scripts/insertion_delay.tcl`` passed on the final database. The
-       port-skew check of sign-off run s6 passed at every corner, at 33.5 ps against 44.45 ps at
-       SS (the latest register at 347.2 ps, the mean at 313.7 ps), 25.0 ps at TT and 22.4 ps at
-       FF, with none of the 467 port registers over.
+       port-skew check of sign-off run s7 passed at every corner, at 31.0 ps against 44.45 ps at
+       SS in the functional mode (the latest port register at 347.8 ps, the mean at 316.8 ps),
+       28.6 ps at TT and 29.9 ps at FF, with none of the 471 port registers over.
    * - R2-6
      - serious
      - A core reset during an APB read could reset the core-side read-data register and return zero

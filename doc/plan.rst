@@ -788,12 +788,20 @@ ECO on the routed design
 
 Three stages follow detailed routing, each timed on extracted parasitics rather than estimates:
 
-#. ``flow/eco.tcl`` puts a buffer halfway along any branch whose far pins come over 300 ps of slew,
-   gives a register clock pin whose edge is slower than 55 ps at SS a buffer beside it (sign-off
-   allows 60 ps at TT, and these slow edges come from long wires, which are alike at every corner),
+#. ``flow/eco.tcl`` repairs slew and capacitance to the guard of 296 ps with ``scan_en`` free (see
+   Scan shift timing). It then mends register clock pins against two rules at once: sign-off's 60 ps
+   of clock-pin slew at TT and the 350 ps insertion ceiling at SS (held at 348 ps). The slow edges
+   come from long leaf wires, which are alike at every corner: TT slew was 0.82 to 0.96 of SS slew
+   on run r11's routed leaves. A BUFx12 of the tree that drives registers later than 348 ps or
+   slower than 55 ps at SS becomes a BUFx16f of its flavour, and so does the parent of a leaf still
+   within 2 ps of 348 ps unless a stream register hangs below it. A register edge still slower than
+   55 ps gets a buffer beside it where that buffer's delay (about 30 ps) keeps the register under
+   348 ps; a later edge stays on its leaf up to 62 ps at SS (about 59.5 ps at TT). The ECO then
    swaps the flavour of each stream delay buffer to bring its registers into the stream window, and
-   gives the early stream registers that share a leaf with other registers a delay buffer of their
-   own. Then it repairs slew, setup and hold (10 ps of hold margin). Only new and resized cells are
+   gives the stream registers below the window that share a leaf with other registers a delay buffer
+   of their own; a stream register's slow edge stays on its leaf up to the same 62 ps, since the
+   delay buffer, about as long as the window is wide, would push a register already in it out.
+   Then it repairs slew, setup and hold (10 ps of hold margin). Only new and resized cells are
    legalized, with every other cell locked. The nets whose pins were added, removed or moved lose
    their wires and are routed again on incremental global-route guides, and every other wire stays.
    A net whose wire the router had cut on one of its own pins is routed again with them, since a
@@ -821,7 +829,7 @@ a long wire, and a stream leaf that is late even at SLVT. Run r7 had neither.
 
 LVT is the default flavour and provides the flops. Synthesis maps in LVT alone, and the resizer
 swaps a cell to SLVT only where timing needs it. SLVT stays under 35% of cells (0.75% in the
-final design of run r7, 0.85% in that of run r10).
+final design of run r7, 0.85% in that of run r10, 0.74% in that of run r11).
 
 The flow repeats itself exactly at a fixed thread count. The release run rel1, one ``make signoff
 RELEASE=1 THREADS=8`` from a clean checkout with an empty build folder, wrote every stage database
@@ -834,7 +842,10 @@ restarted nothing before the views, left every stage database untouched, and too
 (``runs/rel2_release_run.rst``). Run r10 (release 1.2) was built in stages from synthesis on another machine of the same
 kind, which took about twice as long (``make gds`` 3 h 23 min from placement), and its placement
 repair, run twice after an edit to one of its inputs, wrote the same database both times. The release
-run rel3 ran over a copy of run r10's build folder (``runs/r10_release_1_2.rst``).
+run rel3 ran over a copy of run r10's build folder (``runs/r10_release_1_2.rst``). Run r11 was
+built from synthesis on a third machine of the kind, about twice as fast as run r10's (synthesis to
+the end of detailed routing in 67 minutes, the routed ECO, trim, GDS and views in 37), with the ECO
+run three times as its clock rules changed (``runs/r11_header_and_pacing_mends.rst``).
 
 IR drop
 -------

@@ -39,3 +39,6 @@ s5,sign-off of r9's final database (signoff run -j 12; SIGNOFF FAIL on electrica
 r10,final database (make gds from synthesis; scan_en tree bounded to 40 loads and 24 um per leaf; routed slew repaired to 296 ps),0.2,0.0,2.1,0,0,84126,12026.5,40894.3,r10_release_1_2.rst
 s6,sign-off of r10's final database (signoff run -j 10 --record; SIGNOFF PASS; worst slew 281.7 ps; scan_en load 134.4 ps),0.2,0.0,2.1,0,0,84126,12026.5,40894.3,r10_release_1_2.rst
 rel3,release run (make signoff RELEASE=1 over a copy of r10's build folder; SIGNOFF PASS under the release bars; no stage rebuilt),0.2,0.0,2.1,0,0,84126,12026.5,40894.3,r10_release_1_2.rst
+r11,final database (make signoff from synthesis on the RTL of 0288c16; routed ECO run again twice as its clock rules changed; scripts of 8938722),3.8,0.0,5.6,0,0,84139,12032.1,40894.3,r11_header_and_pacing_mends.rst
+s7,sign-off of r11's final database (signoff run -j 10 --record; SIGNOFF PASS; clock-pin slew 55.3 ps at TT; port skew 31.2 ps),3.8,0.0,7.1,0,0,84139,12032.1,40894.3,r11_header_and_pacing_mends.rst
+rel4,release run (make signoff RELEASE=1 over a copy of r11's build folder; SIGNOFF PASS under the release bars; no stage rebuilt),3.8,0.0,7.1,0,0,84139,12032.1,40894.3,r11_header_and_pacing_mends.rst

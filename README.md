@@ -7,75 +7,75 @@ lanes and a four-slot line buffer. It is hardened as one flat ASAP7 macro, `irb_
 SRAM macros, a 1.125 GHz core clock and a 200 MHz APB clock, so that an NPU can place four copies
 untouched.
 
-![Final layout of run r10, release 1.2](doc/irb_layout.png)
+![Final layout of run r11, release 1.3](doc/irb_layout.png)
 
-The picture shows the cells of the final database of run r10, which the release run rel3 reused
+The picture shows the cells of the final database of run r11, which the release run rel4 reused
 unchanged, with fill and decap left out (drawn by `flow/picture.tcl` and `flow/picture.py`): the
 eight macros along the north edge in face-to-face pairs, flops in orange, logic in blue and buffers
 in green in the band below them, the streams' pins on the south edge and APB, clocks, resets and
 scan on the west edge.
 
-**Status: release 1.2, signed off.** Release 1.2 is the commit that records the release run rel3
-(`runs/r10_release_1_2.rst`), which ran `make signoff RELEASE=1` on commit `75eb00f` over the build
-folder of run r10 and ended SIGNOFF PASS under the release bars with `signoff/pending` empty. Every
-figure below is that of run r10 (the flow, rebuilt from synthesis), sign-off run s6 on its
-database (`signoff run --record`, SIGNOFF PASS, whose figures `runs/signoff.csv` holds) and the
-release run rel3, which repeated them. Release 1.2 times the scan-shift mode in full: `scan_en` is
-free in shift and timed against both clocks to all 12,386 SE pins, every register, macro and clock
-gate is clocked in shift, and all 299 ports with a path are timed; placement builds a `scan_en`
-tree whose leaves are bounded in loads and span, so that its routed slew stays at 134.4 ps against
-the kit's 320 ps. Release 1.1 is commit `c43a877`, run from `aa63703`; release 1.0 is commit
-`fdd1109`, run from `7cdcacd`. The repository carries no release tags.
+**Status: release 1.3, signed off.** Release 1.3 is the commit that records the release run rel4
+(`runs/r11_header_and_pacing_mends.rst`), which ran `make signoff RELEASE=1` on commit `e28c490`
+over the build folder of run r11 and ended SIGNOFF PASS under the release bars with
+`signoff/pending` empty. Every figure below is that of run r11 (the flow, rebuilt from synthesis),
+sign-off run s7 on its database (`signoff run --record`, SIGNOFF PASS, whose figures
+`runs/signoff.csv` holds) and the release run rel4, which repeated them. Release 1.3 mends two
+faults of the RTL: a weight or parameter header whose `START + COUNT` is 512 or more sets
+`HDR_ERR` and is discarded (the sum is taken in 10 bits), and the pacing assertion in `irb_top`
+holds for every legal block. Its routed ECO holds every register clock pin under 350 ps as well as
+under sign-off's slew bound. Release 1.2 is commit `bb45538`, run from `75eb00f`; release 1.1 is
+commit `c43a877`, run from `aa63703`; release 1.0 is commit `fdd1109`, run from `7cdcacd`. The
+repository carries no release tags.
 
-**RTL freeze.** The RTL is frozen at commit `ebf171e`. Later RTL changes need a reason from a
+**RTL freeze.** The RTL is frozen at commit `0288c16`. Later RTL changes need a reason from a
 report, a review or a failing test. The outline was sized at RTL freeze at 54% utilization from the
 scan netlist (run r6), and the die that the NPU places is a 1.4:1 rectangle with its long side
 south:
 
-| Outline | Width | Height | Area |
+| Outline | 1.4:1, long side south, 42,980 to 42,995 um2 | 245.322 x 175.230 um, 42,987.8 um2, 1.400:1 | r11, s7 |
 |---|---|---|---|
 | Die (LEF SIZE) | 245.322 um | 175.230 um | 42,987.8 um2 |
 | Core | 239.274 um | 170.910 um | 40,894.3 um2 |
 
 ## Targets and results
 
-Figures come from run r10 (the flow: the RTL of commit `ebf171e` and the scripts of commit
-`a549f50`, built from synthesis by `make gds THREADS=8`), from sign-off run s6 on its final database
-and from the release run rel3, which reused that database and ran the project's checks, the
-hand-off check and `signoff run --release` again with the same figures. Each figure names what made
-it: "r10" for the flow or a project check of run r10, "s6" for its sign-off run. Runs are recorded
-in `runs/`, and `runs/signoff.csv` holds the figures of run s6, which the release bars compared with
-run rel3's.
+Figures come from run r11 (the flow: the RTL of commit `0288c16` and the scripts of commit
+`8938722`, built from synthesis), from sign-off run s7 on its final database and from the release
+run rel4, which reused that database and ran the project's checks, the hand-off check and
+`signoff run --release` again with the same figures. Each figure names what made it: "r11" for the
+flow or a project check of run r11, "s7" for its sign-off run. Runs are recorded in `runs/`, and
+`runs/signoff.csv` holds the figures of run s7, which the release bars compared with run rel4's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained workload | at most 310 cycles per output pixel | 297 (304,110 cycles for 1,024 pixels) | s6, CI |
-| Expanded-channel lanes | 2, 4 or 8 | 4 | s6 |
-| Outline | 1.4:1, long side south, 42,980 to 42,995 um2 | 245.322 x 175.230 um, 42,987.8 um2, 1.400:1 | r10, s6 |
-| Bench | every run passes, bit-exact | 12 of 12 runs pass | s6, CI |
-| Coverage | 90% of lines and branches | 100% and 100% | s6, CI |
-| Mutants | 85% caught (26 of 30), 70% in control (14 of 20) | 28 of 30, 20 of 20 | s6, CI |
-| Gate-level bench | passes on the synthesized and final netlists | 24 of 24 items | s6 |
-| Equivalence | final netlist equal to the synthesized netlist and the RTL | 12,378 registers and 101 outputs proved | s6 |
-| Core clock at SS, setup | 889 ps, slack at least 0 | +0.2 ps (func SS, a write into `u_res`), met in every mode and corner; shift +686.7 ps at SS | s6 |
-| Hold at SS, TT and FF | slack at least 0 | +11.2 ps at SS, +6.6 ps at TT, +2.1 ps at FF, in both modes | s6 |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | worst slew 281.7 ps against 320 ps, worst `scan_en` load 134.4 ps, no pin over | s6; `make check-electrical` on r10 |
-| Clock-pin slew at TT | at most 60 ps | 53.0 ps | s6 |
-| Port skew | within 5% of the period of the mean arrival | 33.5 ps at SS, 25.0 ps at TT, 22.4 ps at FF, against 44.45 ps | s6 |
-| Core clock insertion at SS | at most 350 ps | registers 279.6 to 347.2 ps, macros 298.9 to 307.2 ps (extracted) | r10 (`scripts/insertion_delay.tcl`) |
-| Stream port registers | 320 to 350 ps (stream-latency rule) | 322.8 to 347.2 ps | r10 (`scripts/insertion_delay.tcl`) |
-| Cells | about 50,000 (estimate), at most 100,000 | 79,043 synthesized, 84,126 in the final database (73,357 without buffers and ties) | s6 |
-| Utilization | 54% at the floorplan | 53.88% at the floorplan, 55.50% final | r10 |
-| SLVT share | at most 35% of cells | 0.85% | r10 |
-| Routing | no violation, nothing above M7 | 0 violations, 553,205 um of wire on M2 to M7 | r10, s6 |
-| Static IR drop | 2% for the block | VDD 6.18 mV (0.98%), VSS 5.37 mV (0.85%), sources at the M8 crossings (estimate, typical-only SRAM power) | s6 |
-| Power at SS, workload | recorded | 78.94 mW (estimate, typical-only SRAM power) | s6 |
-| DRC, LVS, antennas | clean | DRC passes (90 of 450 windows drawn), LVS passes, the kit has no antenna rules | s6 |
-| Scan | 16 chains, every flop on a chain | 12,378 flops, shift simulation passes on the final netlist | r10 (`scripts/scan_shift.sh`) |
-| Shift timing | every register clocked and every port and `scan_en` timed in shift | 12,378 of 12,378 registers, 8 of 8 macros and 8 of 8 clock gates clocked, 299 of 299 ports timed, `scan_en` timed to 12,386 of 12,386 SE pins (worst +1,292.4 ps setup at SS, +27.2 ps hold at FF) | r10 (`make check-coverage`) |
-| Four-state reset | no control output unknown after reset | passes on the synthesized netlist | r10 (`scripts/fourstate.sh`) |
-| Hand-off views | LEF and Liberty models that four copies can be placed and timed from untouched | `make handoff-check` passes on the views of run r10, which equal the committed `views/` | r10, s6 |
-| Timing models | every port bit within 2 ps above and 15 ps below the block's own slack, setup at SS, hold at SS and FF, functional and shift | within 0.01 ps (-0.01 to +0.01 ps) at every bit in both modes at SS and FF | r10 |
+| Throughput, sustained workload | at most 310 cycles per output pixel | 297 (304,110 cycles for 1,024 pixels) | s7, CI |
+| Expanded-channel lanes | 2, 4 or 8 | 4 | s7 |
+| Outline | 1.4:1, long side south, 42,980 to 42,995 um2 | 245.322 x 175.230 um, 42,987.8 um2, 1.400:1 | r11, s7 |
+| Bench | every run passes, bit-exact | 12 of 12 runs pass | s7, CI |
+| Coverage | 90% of lines and branches | 100% and 100% | s7, CI |
+| Mutants | 85% caught (26 of 30), 70% in control (14 of 20) | 28 of 30, 19 of 20 | s7, CI |
+| Gate-level bench | passes on the synthesized and final netlists | 24 of 24 items | s7 |
+| Equivalence | final netlist equal to the synthesized netlist and the RTL | 12,378 registers and 101 outputs proved | s7 |
+| Core clock at SS, setup | 889 ps, slack at least 0 | +3.8 ps (func SS, the chip enable of `u_res`), met in every mode and corner; shift +703.4 ps at SS | s7 |
+| Hold at SS, TT and FF | slack at least 0 | +12.5 ps at SS, +14.4 ps at TT, +7.1 ps at FF, in both modes | s7 |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | worst slew 295.1 ps (FF) against 320 ps, worst `scan_en` load 139.0 ps (flow, SS), no pin over | s7; `make check-electrical` on r11 |
+| Clock-pin slew at TT | at most 60 ps | 55.3 ps | s7 |
+| Port skew | within 5% of the period of the mean arrival | 31.0 ps at SS, 28.6 ps at TT, 29.9 ps at FF (functional port registers), against 44.45 ps | s7 |
+| Core clock insertion at SS | at most 350 ps | registers 292.9 to 347.9 ps, macros 301.7 to 309.9 ps (extracted) | r11 (`scripts/insertion_delay.tcl`) |
+| Stream port registers | 320 to 350 ps (stream-latency rule) | 320.5 to 347.8 ps | r11 (`scripts/insertion_delay.tcl`) |
+| Cells | about 50,000 (estimate), at most 100,000 | 79,249 synthesized, 84,139 in the final database (73,586 without buffers and ties) | s7 |
+| Utilization | 54% at the floorplan | 53.94% at the floorplan, 55.51% final | r11 |
+| SLVT share | at most 35% of cells | 0.74% | r11 |
+| Routing | no violation, nothing above M7 | 0 violations, 549,231 um of wire on M2 to M7 | r11, s7 |
+| Static IR drop | 2% for the block | VDD 5.27 mV (0.84%), VSS 5.68 mV (0.90%), sources at the M8 crossings (estimate, typical-only SRAM power) | s7 |
+| Power at SS, workload | recorded | 78.87 mW (estimate, typical-only SRAM power) | s7 |
+| DRC, LVS, antennas | clean | DRC passes (90 of 450 windows drawn), LVS passes, the kit has no antenna rules | s7 |
+| Scan | 16 chains, every flop on a chain | 12,378 flops, shift simulation passes on the final netlist | r11 (`scripts/scan_shift.sh`) |
+| Shift timing | every register clocked and every port and `scan_en` timed in shift | 12,378 of 12,378 registers, 8 of 8 macros and 8 of 8 clock gates clocked, 299 of 299 ports timed, `scan_en` timed to 12,386 of 12,386 SE pins (worst +1,249.3 ps setup at SS, +41.3 ps hold at FF) | r11 (`make check-coverage`) |
+| Four-state reset | no control output unknown after reset | passes on the synthesized netlist | r11 (`scripts/fourstate.sh`) |
+| Hand-off views | LEF and Liberty models that four copies can be placed and timed from untouched | `make handoff-check` passes on the views of run r11, which equal the committed `views/` | r11, s7 |
+| Timing models | every port bit within 2 ps above and 15 ps below the block's own slack, setup at SS, hold at SS and FF, functional and shift | within 0.01 ps (-0.01 to +0.01 ps) at every bit in both modes at SS and FF | r11 |
 
 ## What is closed and what is open
 
@@ -97,12 +97,16 @@ release 1.1, ending SIGNOFF PASS with the release bars; the scan-shift mode time
 check of what each mode's constraints time, seen to fail on release 1.1's shift constraints); a
 `scan_en` tree sized for routed slew, with the routed ECO repairing slew to a guard under the limit
 and a slew check on the final database (`make check-electrical`, seen to fail with weak leaves);
-the release run rel3 of release 1.2, ending SIGNOFF PASS with the release bars.
+the release run rel3 of release 1.2, ending SIGNOFF PASS with the release bars; the load unit's
+header check for a `START + COUNT` of 512 or more and the pacing assertion's rule, each with a
+bench test that failed on the RTL of release 1.2; a routed ECO that holds every register clock pin
+under the 350 ps insertion rule as well as under sign-off's slew bound; the release run rel4 of
+release 1.3, ending SIGNOFF PASS with the release bars.
 
 Open:
 
-- Slack is thin at the corners that bind: SS setup +0.2 ps and FF hold +2.1 ps (run s6; +1.4 ps and
-  +3.4 ps on run r7's database in releases 1.0 and 1.1). Both are within sign-off's bars, but flat timing at the NPU can read hold inside a block a few ps worse
+- Slack is thin at the corners that bind: SS setup +3.8 ps and FF hold +7.1 ps (run s7). Both are
+  within sign-off's bars, but flat timing at the NPU can read hold inside a block a few ps worse
   than the block alone, so the NPU's flat timing must confirm FF hold at the block's scan and
   input paths.
 - The timing models were read only by OpenSTA, one corner a session, as the hand-off check reads
@@ -118,31 +122,37 @@ Open:
   bounded to one shift period. Liberty carries one setup arc for each clock, so the shift models
   give `scan_en` one arc per clock, chosen so that the worse of the clocked and the bounded check
   gives the block's worst slack: exact for a reader who applies the block's delays and bounds, and
-  up to 68.3 ps (SS) and 47.5 ps (FF) pessimistic at `apb_pclk` for one who leaves the bounds out
-  (run r10's models).
+  up to 70.0 ps (SS) and 48.8 ps (FF) pessimistic at `apb_pclk` for one who leaves the bounds out
+  (run r11's models).
 - The slew guard of the routed ECO (24 ps under the kit's 320 ps) is set for the ECO's own changes,
   which it reads only on its own extraction; the flow's extraction and sign-off's gave the same
-  slew at every `scan_en` load and at the worst pin of run r10, but run r9's flow figures at the
-  38 pins that sign-off run s5 failed were not recorded and can no longer be read (its database
-  was lost with its machine). Some `scan_en` leaves drive only a few loads, where the span bound
-  cut a register group's edge (373 leaves, 1 to 40 loads).
+  slew at every `scan_en` load and at the worst pin of run r10; that comparison was not made
+  again on run r11. Run r9's flow figures at the 38 pins that sign-off run s5 failed were not
+  recorded and can no longer be read (its database was lost with its machine). Some `scan_en`
+  leaves drive only a few loads, where the span bound cut a register group's edge (370 leaves, 1
+  to 40 loads, in run r11).
+- The routed ECO leaves a register's slow clock edge on its leaf up to 62 ps at SS where a buffer
+  beside it would take the register past 350 ps, relying on TT slew being at most 0.96 of SS slew
+  (measured on run r11's routed leaves only) to stay under sign-off's 60 ps at TT. Run s7 read
+  55.3 ps at TT at the slowest pin (`u_load.write_data[112]`); 23 register clock pins are over
+  55 ps at SS in run r11. The margin of that ratio was not measured on any other run.
 - `make handoff-faults` takes the models of release 1.0 from the repository's history (commit
   `fdd1109`), and `make coverage-faults` the shift constraints of release 1.1 (commit `aa63703`),
   so neither can run in a checkout without history.
 - The port budgets count from a reference register's arrival (`at_mean_arrival`), and OpenSTA takes
   that arrival on the data path's side: late for a `-max` delay and early for a `-min` delay. At
   the inputs that is the pessimistic side of the launch, but at the outputs it puts the NPU's
-  capture as late as possible for setup and as early as possible for hold, 46.3 ps (SS) and
-  29.2 ps (FF) more lenient than taking the other side. The block's constraints and the hand-off
+  capture as late as possible for setup and as early as possible for hold, 46.5 ps (SS) and
+  29.8 ps (FF) more lenient than taking the other side. The block's constraints and the hand-off
   check's NPU context both count so, which is why the models match the block; the models'
   clock-to-output arcs themselves are late and early as they should be, and the stream outputs keep
-  219.8 ps of setup and 113.5 ps of hold slack at SS in that context (run r10). Left as it stands,
+  234.9 ps of setup and 100.9 ps of hold slack at SS in that context (run r11). Left as it stands,
   since the constraints are frozen.
 - The incremental route of the ECO still visits every worker in its first two passes (29 and 27
   minutes of its 61 in run r7, 25 and 24 of its 54 in run rel1, with the same result). The cause
   given for the DRT-1231 stops of run e1 (a wire cut on its own pin at a worker's edge) fits what
   was seen but is not proven, because no run left the 10 such nets of runs r7 and rel1 out.
-- Two mutants survive within the bars. One is equivalent: at stride 1 the changed constant makes
+- Three mutants survive within the bars, two of 30 and one of 20 in control logic. One is equivalent: at stride 1 the changed constant makes
   `reach_rows` one larger, and it is never below the input rows either way, so `rows_used` is the
   same for every register value (a scratch script checked all 8,192). The other holds the residual
   fetch condition at `rtl/irb_project.sv:146` at 1, so that the project unit reads the residual
@@ -152,19 +162,52 @@ Open:
   1,015 pairs of runs (the 12 bench runs, 432 residual shapes and 567 one-column shapes under 27
   traffic patterns). Only `ld_ready` edges move, by 1 or 2 cycles, in 79 of the one-column residual
   blocks held back by `res_ready`, and the interface leaves `ld_ready` timing free. No test from the
-  specification can see it.
-- The RTL assertion in `rtl/irb_top.sv` that in the sustained shape project waits for depthwise
-  only on a pixel that depthwise could not start for lack of rows fires on the frozen RTL for legal
-  32-128-32 blocks with one output column (2x13 with `pad_left` and `pad_top`, 2x14 with
-  `pad_left`, `pad_top` and `pad_bottom`, 1x11 with `pad_left`, `pad_right` and `pad_top`), at about
-  1,110 ns. Results are correct; the assertion states a performance property that those shapes do
-  not have, and the bench does not run them.
+  specification can see it. The third (control) holds `valid4` at 1 where the expand unit zeroes
+  `sum5` between groups, so that idle cycles add their partial sums into the accumulator. The
+  accumulator is loaded with the bias at a group's first input and read at its last, and no idle
+  cycle falls between the two, so no result changes; two assertions of that held in a scratch copy
+  over the twelve bench runs and 18 more 32-128-32 blocks (run r11's record), which is a simulation
+  and not a proof.
 - A white-box probe saw the residual fetch read one word past a block's end when `pad_bottom` is
   0, from a slot that the load unit did not write for that block. The word is never used, but the
   read is not in the plan's count of memory accesses.
 - The bench has the most runs that sign-off takes (12), so a new case must join an existing run.
 - LANES stays at 4 although 2 would come nearer the 50,000-cell estimate, because 2 lanes would
   take about 594 cycles per pixel against the 310 limit (see the plan, section Lane count).
+
+## Release 1.3
+
+Release 1.3 is the commit that records the release run rel4. Its database, views and figures are
+those of run r11 and its sign-off run s7; the release run rel4 ran `make signoff RELEASE=1
+THREADS=8 SIGNOFF_JOBS=12` in a clean clone of commit `e28c490` over a copy of run r11's build
+folder, and ended SIGNOFF PASS under the release bars with `signoff/pending` empty. Between commit
+`e28c490` and release 1.3 only the README, `doc/` and `runs/` changed. The run record is
+`runs/r11_header_and_pacing_mends.rst`.
+
+What changed from release 1.2:
+
+- RTL (commit `0288c16`): the load unit takes a weight or parameter header's `START + COUNT` in
+  10 bits, so that a sum of 512 or more sets `HDR_ERR` and its beats are discarded, where it had
+  wrapped and written the memory. Depthwise counts a pixel as lacking rows whatever else it also
+  waits for, so that the pacing assertion in `irb_top` holds for every legal block. The second
+  change is read only by assertions and leaves the netlist as it was; the first changes it.
+- Bench: `header_errors` sends one oversized header of each weight kind, and `s1_nores` runs a
+  32-128-32 block of 4 x 3 pixels with every pad and no residual; both failed on the RTL of
+  release 1.2.
+- Routed ECO (commits `4b8fb45` and `8938722`): tree buffers above late or slow registers are
+  upsized, and a slow register edge gets a buffer beside it only where that keeps the register
+  under 350 ps; a later edge stays on its leaf up to 62 ps at SS.
+- Documents: the interface states the APB reset window as the bridge has it, and eleven points of
+  behaviour that it had left to guess; the integration notes give `scan_en`'s shift exceptions as
+  bounds and hold false paths.
+
+Open in release 1.3, each listed under "What is closed and what is open" above: slack is thin at
+SS setup (+3.8 ps) and FF hold (+7.1 ps); the first two passes of the ECO's incremental route still
+visit every worker; three mutants survive; the residual fetch reads one word past a block's end
+when `pad_bottom` is 0; slow clock edges left on their leaf rely on a TT-to-SS slew ratio measured
+on one run; the models were read only by OpenSTA, one corner a session; the output budgets take the
+reference register's arrival on the lenient side of the NPU's capture; and `scan_en`'s one arc per
+clock is pessimistic for a reader who leaves out the block's bounds.
 
 ## Release 1.2
 
@@ -311,7 +354,10 @@ the build folder of run rel1, with only the views' scripts changed, `make signof
 hand-off check 4.3 min and the sign-off step 31.3 min. Machines of the same kind differ in speed: on
 the machine of run r10, `make gds THREADS=8` from the placement stage took 3 h 23 min (detailed
 routes 80 and 40 minutes) and a whole sign-off run 33 minutes at `-j 10`, against 1 h 30 min to GDS
-from synthesis for run r9 on another.
+from synthesis for run r9 on another. On the machine of run r11, synthesis to the end of detailed
+routing took 67 minutes (detailed route 40), the ECO, trim, GDS and views 37 minutes (peak 33.3 GB),
+a whole sign-off run 16 min 50 s at `-j 10`, and the release run rel4 over a copy of that build
+folder 20 min 7 s (peak 12.9 GB).
 
 ## Tools
 
