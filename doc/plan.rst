@@ -957,8 +957,11 @@ Bench run                    What it covers
                              parameter burst, header errors while pending and running
 ``core_reset``               A core reset alone in mid-traffic and with results queued, a reset at
                              the shortest length between blocks with every unit idle, resets swept
-                             through APB reads and writes, the ``CTRL.LD_EN`` recovery, and an
-                             access in the first APB cycle after the reset ends
+                             through APB reads and writes, the ``CTRL.LD_EN`` recovery, an access
+                             in the first APB cycle after the reset ends, and the pace after the
+                             resets: each block run whole after a core reset takes exactly the
+                             core cycles, from its first load beat to its last result beat, that
+                             the same block took after the first reset
 ``apb_reset``                An APB reset alone in mid-traffic and inside accesses, and an access
                              in the first cycle after it ends
 ``ld_enable,header_errors``  ``CTRL.LD_EN`` set while a header stream flows, idle and with a block

@@ -1420,16 +1420,30 @@ module irb_tb;
     int waits;
     realtime offset;
     int hold_cycles;
+    longint first_pace;
+    longint second_pace;
+    longint cycles;
     watchdog_cycle = 2_000_000;
     init_dut(1'b1);
+
+    // both blocks whole after the first reset: the pace that a core reset must restore, since it
+    // resets every register of the engine
+    ready_mode = READY_HIGH;
+    push_load(first, 0, first.load_beats);
+    run_after_reset(first, first_pace);
+    push_load(second, 0, second.load_beats);
+    run_after_reset(second, second_pace);
+    note($sformatf("pace after the first reset: %s %0d cycles, %s %0d cycles", first.name, first_pace,
+                   second.name, second_pace));
 
     // cut a block with a core reset while both streams move, then with results queued
     cut_block_with_reset(first, 1'b0);
     cut_block_with_reset(first, 1'b1);
 
-    // run the block whole after the cuts
+    // run the block whole after the cuts, at the pace of the first run
     push_load(first, 0, first.load_beats);
-    run_after_reset(first);
+    run_after_reset(first, cycles);
+    check_pace(first, cycles, first_pace, "after two cut blocks");
 
     // core reset at the shortest length while every unit is idle, then a block
     @(negedge core_clk);
@@ -1439,7 +1453,8 @@ module irb_tb;
     read_after_core_reset(REG_ID, 1'b1, data);
     reg_write(REG_CTRL, 32'h1);
     push_load(second, 0, second.load_beats);
-    run_after_reset(second);
+    run_after_reset(second, cycles);
+    check_pace(second, cycles, second_pace, "after an idle core reset");
 
     // core resets inside APB reads and writes
     for (int i = 0; i < 8; i++) begin
@@ -1486,7 +1501,8 @@ module irb_tb;
     // a final block after all of it
     reg_write(REG_CTRL, 32'h1);
     push_load(second, 0, second.load_beats);
-    run_after_reset(second);
+    run_after_reset(second, cycles);
+    check_pace(second, cycles, second_pace, "after core resets inside APB accesses");
   endtask
 
   // start a block, reset the core in its traffic, drain the cut burst and enable the load stream
@@ -1559,13 +1575,27 @@ module irb_tb;
     reg_write(REG_CTRL, 32'h1);
   endtask
 
-  task automatic run_after_reset(input test_case item);
+  // one block whose beats are already in the source, with START ahead of them and res_ready high;
+  // cycles counts core cycles from its first load beat to its last result beat
+  task automatic run_after_reset(input test_case item, output longint cycles);
     expect_results(item, item.result_beats);
     start_block(item);
     status_expect(ST_BUSY | ST_PENDING, {item.name, " pending after the core reset"});
+    first_ld_cycle = -1;
     ld_limit = ld_count;
     finish_block(item, 800_000);
+    cycles = last_res_cycle - first_ld_cycle;
     wait_load_taken(ld_count, 1000, item.name);
+  endtask
+
+  // the same block with the same streams takes as many cycles as after the first reset
+  task automatic check_pace(input test_case item, input longint cycles, input longint reference,
+                            input string when);
+    if (cycles != reference)
+      fail($sformatf("%s %s took %0d cycles from its first load beat to its last result beat, %0d after the first reset",
+                     item.name, when, cycles, reference));
+    else
+      note($sformatf("%s %s: %0d cycles, as after the first reset", item.name, when, cycles));
   endtask
 
   // APB reset alone in mid-traffic, inside an access, and an access right after it
