@@ -7,8 +7,9 @@ Bonette-IRB interface. Rows DR-1 to DR-13 are from the first reading and R2-1 to
 reading of the corrected plan. Bench runs are named as the testbench names them (``+test=NAME``).
 
 The status of the RTL rows is that of the RTL frozen at commit 0288c16, as sign-off run s7 found
-it: all twelve bench runs pass, with every RTL assertion enabled, 100% of lines and branches
-covered, 28 of 30 mutants caught and 19 of 20 control mutants caught. Two coverage exclusions carry
+it and the release run rel5 found it again with the bench of commit 108b87a: all twelve bench
+runs pass, with every RTL assertion enabled, 100% of lines and branches covered, 28 of 30 mutants
+caught and 19 of 20 control mutants caught. Two coverage exclusions carry
 their reasons in the sign-off configuration. The layout rows give their run. Floorplan, clock tree,
 routing and IR drop are those of run r11, a build from synthesis on the 245.322 x 175.230 um die
 with the ``scan_en`` tree of release 1.2, a routed ECO and trim, and of its whole sign-off run s7,

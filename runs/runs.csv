@@ -42,3 +42,4 @@ rel3,release run (make signoff RELEASE=1 over a copy of r10's build folder; SIGN
 r11,final database (make signoff from synthesis on the RTL of 0288c16; routed ECO run again twice as its clock rules changed; scripts of 8938722),3.8,0.0,5.6,0,0,84139,12032.1,40894.3,r11_header_and_pacing_mends.rst
 s7,sign-off of r11's final database (signoff run -j 10 --record; SIGNOFF PASS; clock-pin slew 55.3 ps at TT; port skew 31.2 ps),3.8,0.0,7.1,0,0,84139,12032.1,40894.3,r11_header_and_pacing_mends.rst
 rel4,release run (make signoff RELEASE=1 over a copy of r11's build folder; SIGNOFF PASS under the release bars; no stage rebuilt),3.8,0.0,7.1,0,0,84139,12032.1,40894.3,r11_header_and_pacing_mends.rst
+rel5,release run (make signoff RELEASE=1 from an empty build folder on commit 108b87a; SIGNOFF PASS under the release bars; every figure equal to r11 and s7),3.8,0.0,7.1,0,0,84139,12032.1,40894.3,rel5_release_run.rst

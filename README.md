@@ -7,20 +7,23 @@ lanes and a four-slot line buffer. It is hardened as one flat ASAP7 macro, `irb_
 SRAM macros, a 1.125 GHz core clock and a 200 MHz APB clock, so that an NPU can place four copies
 untouched.
 
-![Final layout of run r11, release 1.3](doc/irb_layout.png)
+![Final layout of run r11, releases 1.3 and 1.4](doc/irb_layout.png)
 
-The picture shows the cells of the final database of run r11, which the release run rel4 reused
-unchanged, with fill and decap left out (drawn by `flow/picture.tcl` and `flow/picture.py`): the
-eight macros along the north edge in face-to-face pairs, flops in orange, logic in blue and buffers
+The picture shows the cells of the final database of run r11, which the release run rel5 rebuilt
+from synthesis to the same picture byte for byte, with fill and decap left out (drawn by
+`flow/picture.tcl` and `flow/picture.py`): the eight macros along the north edge in face-to-face pairs, flops in orange, logic in blue and buffers
 in green in the band below them, the streams' pins on the south edge and APB, clocks, resets and
 scan on the west edge.
 
-**Status: release 1.3, signed off.** Release 1.3 is the commit that records the release run rel4
-(`runs/r11_header_and_pacing_mends.rst`), which ran `make signoff RELEASE=1` on commit `e28c490`
-over the build folder of run r11 and ended SIGNOFF PASS under the release bars with
-`signoff/pending` empty. Every figure below is that of run r11 (the flow, rebuilt from synthesis),
-sign-off run s7 on its database (`signoff run --record`, SIGNOFF PASS, whose figures
-`runs/signoff.csv` holds) and the release run rel4, which repeated them. Release 1.3 mends two
+**Status: release 1.4, signed off.** Release 1.4 is the commit that records the release run rel5
+(`runs/rel5_release_run.rst`), which ran `make signoff RELEASE=1` on commit `108b87a` from an empty
+build folder and ended SIGNOFF PASS under the release bars with `signoff/pending` empty. Release 1.4
+changes no RTL, constraint or flow script: its bench holds every block run whole after a core reset
+to the pace, in core cycles, of the same block after the first reset, a check that fails on a
+depthwise unit whose tap claim count survives a restart. Every figure below is that of run r11 (the
+flow, rebuilt from synthesis), sign-off run s7 on its database (`signoff run --record`, SIGNOFF
+PASS, whose figures `runs/signoff.csv` holds) and the release run rel5, which rebuilt the block and
+repeated them. Release 1.3 is commit `80d6701`, run from `e28c490`. Release 1.3 mends two
 faults of the RTL: a weight or parameter header whose `START + COUNT` is 512 or more sets
 `HDR_ERR` and is discarded (the sum is taken in 10 bits), and the pacing assertion in `irb_top`
 holds for every legal block. Its routed ECO holds every register clock pin under 350 ps as well as
@@ -42,20 +45,21 @@ south:
 
 Figures come from run r11 (the flow: the RTL of commit `0288c16` and the scripts of commit
 `8938722`, built from synthesis), from sign-off run s7 on its final database and from the release
-run rel4, which reused that database and ran the project's checks, the hand-off check and
-`signoff run --release` again with the same figures. Each figure names what made it: "r11" for the
-flow or a project check of run r11, "s7" for its sign-off run. Runs are recorded in `runs/`, and
-`runs/signoff.csv` holds the figures of run s7, which the release bars compared with run rel4's.
+run rel5 on commit `108b87a`, which rebuilt the block from synthesis with the same scripts and ran
+the project's checks, the hand-off check and `signoff run --release` with the bench of that commit,
+with the same figures. Each figure names what made it: "r11" for the flow or a project check of run
+r11, "s7" for its sign-off run. Runs are recorded in `runs/`, and `runs/signoff.csv` holds the
+figures of run s7, which the release bars compared with run rel5's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained workload | at most 310 cycles per output pixel | 297 (304,110 cycles for 1,024 pixels) | s7, CI |
+| Throughput, sustained workload | at most 310 cycles per output pixel | 297 (304,110 cycles for 1,024 pixels) | s7, rel5, CI |
 | Expanded-channel lanes | 2, 4 or 8 | 4 | s7 |
 | Outline | 1.4:1, long side south, 42,980 to 42,995 um2 | 245.322 x 175.230 um, 42,987.8 um2, 1.400:1 | r11, s7 |
-| Bench | every run passes, bit-exact | 12 of 12 runs pass | s7, CI |
-| Coverage | 90% of lines and branches | 100% and 100% | s7, CI |
-| Mutants | 85% caught (26 of 30), 70% in control (14 of 20) | 28 of 30, 19 of 20 | s7, CI |
-| Gate-level bench | passes on the synthesized and final netlists | 24 of 24 items | s7 |
+| Bench | every run passes, bit-exact | 12 of 12 runs pass | s7, rel5, CI |
+| Coverage | 90% of lines and branches | 100% and 100% | s7, rel5, CI |
+| Mutants | 85% caught (26 of 30), 70% in control (14 of 20) | 28 of 30, 19 of 20 | s7, rel5, CI |
+| Gate-level bench | passes on the synthesized and final netlists | 24 of 24 items | s7, rel5 |
 | Equivalence | final netlist equal to the synthesized netlist and the RTL | 12,378 registers and 101 outputs proved | s7 |
 | Core clock at SS, setup | 889 ps, slack at least 0 | +3.8 ps (func SS, the chip enable of `u_res`), met in every mode and corner; shift +703.4 ps at SS | s7 |
 | Hold at SS, TT and FF | slack at least 0 | +12.5 ps at SS, +14.4 ps at TT, +7.1 ps at FF, in both modes | s7 |
@@ -101,7 +105,9 @@ the release run rel3 of release 1.2, ending SIGNOFF PASS with the release bars; 
 header check for a `START + COUNT` of 512 or more and the pacing assertion's rule, each with a
 bench test that failed on the RTL of release 1.2; a routed ECO that holds every register clock pin
 under the 350 ps insertion rule as well as under sign-off's slew bound; the release run rel4 of
-release 1.3, ending SIGNOFF PASS with the release bars.
+release 1.3, ending SIGNOFF PASS with the release bars; the pace after a core reset, held by a bench
+check that fails on a depthwise tap claim count that a restart does not clear; the release run rel5
+of release 1.4 from an empty build folder, ending SIGNOFF PASS with the release bars.
 
 Open:
 
@@ -168,12 +174,42 @@ Open:
   cycle falls between the two, so no result changes; two assertions of that held in a scratch copy
   over the twelve bench runs and 18 more 32-128-32 blocks (run r11's record), which is a simulation
   and not a proof.
+- The bench compares the pace of a block after a core reset with the pace after the first reset,
+  but not the pace after an abort (a header error in a running block, in `regs_errors`), which has
+  no block from the first reset with the same load sequence to compare with. No restart in any run
+  meets a depthwise bias claim in flight, so a bias claim count left without its restart (on a
+  scratch copy) passes all twelve runs (run rel5's record); the scale claim count, left the same
+  way, fails the pace check.
 - A white-box probe saw the residual fetch read one word past a block's end when `pad_bottom` is
   0, from a slot that the load unit did not write for that block. The word is never used, but the
   read is not in the plan's count of memory accesses.
 - The bench has the most runs that sign-off takes (12), so a new case must join an existing run.
 - LANES stays at 4 although 2 would come nearer the 50,000-cell estimate, because 2 lanes would
   take about 594 cycles per pixel against the 310 limit (see the plan, section Lane count).
+
+## Release 1.4
+
+Release 1.4 is the commit that records the release run rel5. Its database, views and figures are
+those of run r11 and its sign-off run s7, rebuilt by rel5: `make signoff RELEASE=1 THREADS=8
+SIGNOFF_JOBS=12` in a clean clone of commit `108b87a` with an empty build folder, 2 h 24 min 51 s,
+ending SIGNOFF PASS under the release bars with `signoff/pending` empty (30 passed, `record` 17 of
+17, `rebuilt` 13 of 13). The rebuilt views equal the committed `views/` byte for byte, and so does
+the layout picture. Between commit `108b87a` and release 1.4 only the README, `doc/` and `runs/`
+changed. The run record is `runs/rel5_release_run.rst`.
+
+What changed from release 1.3:
+
+- Bench (commit `108b87a`): the `core_reset` run runs `s1_nores` and `smallest_a` whole after the
+  first reset and holds each block run whole after a later core reset to the same count of core
+  cycles from its first load beat to its last result beat (30,563 and 585 cycles in run rel5, at RTL
+  and in all eight gate-level runs). The check fails on a depthwise unit whose tap claim count keeps
+  its value through a restart (32,058 cycles against 30,563), which the rest of the bench passes
+  with bit-exact results.
+- No RTL, constraint, flow script or view changed.
+
+Open in release 1.4: what was open in release 1.3 (below), and the pace after an abort and a
+depthwise bias claim count that no restart of the bench meets in flight, both listed under "What is
+closed and what is open" above.
 
 ## Release 1.3
 
@@ -357,7 +393,9 @@ routes 80 and 40 minutes) and a whole sign-off run 33 minutes at `-j 10`, agains
 from synthesis for run r9 on another. On the machine of run r11, synthesis to the end of detailed
 routing took 67 minutes (detailed route 40), the ECO, trim, GDS and views 37 minutes (peak 33.3 GB),
 a whole sign-off run 16 min 50 s at `-j 10`, and the release run rel4 over a copy of that build
-folder 20 min 7 s (peak 12.9 GB).
+folder 20 min 7 s (peak 12.9 GB). On the machine of the release run rel5, `make signoff RELEASE=1`
+from an empty build folder took 2 h 24 min 51 s (detailed route 42.5 min, routed ECO 32.3 min,
+sign-off step 14.0 min at `SIGNOFF_JOBS=12`, peak 33.9 GB).
 
 ## Tools
 
