@@ -111,3 +111,8 @@ since that run has no block from the first reset with the same load sequence to 
 CI-style check on commit ``108b87a`` in the working checkout, ``signoff run signoff/irb.toml
 --only lock,design,bench,coverage,mutants -j 4``: 5 passed in 4 min 40 s, bench 16 of 16, lines
 and branches 100%, mutants 28 of 30 and 19 of 20, with the same three survivors as run s7.
+
+CI: ``.ci/run`` with an empty ``HOME`` in a clean clone of commit ``7cfb508`` (the record's first
+commit; ``108b87a`` plus documents and run records) passed in 5 min 38 s, exit 0: the model and
+cases, lock, design, bench 16 of 16, coverage, mutants 28 of 30 and 19 of 20, the CI flow through
+global placement, the early sign-off run (5 passed) and the floorplan and scan check.
